@@ -1,5 +1,5 @@
 module varde_dpc #(
-  parameter int BUTTERFLY_UNITS = 2
+  parameter int BUTTERFLY_UNITS = 1
 ) (
   // clocks, resets, test
   input  logic         core_clk,
