@@ -314,10 +314,11 @@ tile's last phase record leaves, with ``phase_ready`` high throughout. Its goal 
 Control ring
 ------------
 
-The block is one node of an 8-bit daisy-chained ring on ``ring_clk``. Every byte taken
-from ``ring_in_valid`` and ``ring_in_data`` appears on ``ring_out_valid`` and
-``ring_out_data`` exactly 16 ring_clk cycles later, changed only where this node answers
-a frame. The ring's timing therefore never depends on the core.
+The block is one node of an 8-bit daisy-chained ring on ``ring_clk``. A byte taken from
+``ring_in_valid`` and ``ring_in_data`` at a rising edge of ``ring_clk`` is driven on
+``ring_out_valid`` and ``ring_out_data`` from the 16th rising edge after it, so it leaves
+17 cycles after it was presented, changed only where this node answers a frame. The
+ring's timing therefore never depends on the core.
 
 Frames
 ~~~~~~
