@@ -132,53 +132,61 @@ module dpc_butterfly (
     return 16'((value >>> 1) + $signed({16'd0, value[0] & value[1]}));
   endfunction
 
-  logic [31:0] upper_early;
-  logic [31:0] upper_late;
-  logic        line_early;
-  logic        line_late;
-  logic [4:0]  position_upper_early;
-  logic [4:0]  position_upper_late;
-  logic [4:0]  position_lower_early;
-  logic [4:0]  position_lower_late;
-  logic        delay_valid;
-  logic        upper_gclk;
-  logic        upper_late_gclk;
+  // the upper result and both positions wait for the twiddle product
+  localparam int DELAY = 3;
 
-  dpc_clock_gate u_gate_upper (
-    .clk         (clk),
-    .enable      (sum_valid),
-    .test_enable (scan_en),
-    .gated_clk   (upper_gclk)
-  );
-
-  dpc_clock_gate u_gate_upper_late (
-    .clk         (clk),
-    .enable      (delay_valid),
-    .test_enable (scan_en),
-    .gated_clk   (upper_late_gclk)
-  );
-
-  always_ff @(posedge upper_gclk) begin
-    upper_early <= {halve(sum_imag), halve(sum_real)};
-    line_early <= sum_line;
-    position_upper_early <= sum_upper;
-    position_lower_early <= sum_lower;
-  end
-
-  always_ff @(posedge upper_late_gclk) begin
-    upper_late <= upper_early;
-    line_late <= line_early;
-    position_upper_late <= position_upper_early;
-    position_lower_late <= position_lower_early;
-  end
+  logic [DELAY-2:0]       delay_valid;
+  logic [DELAY-1:0]       delay_load;
+  logic [DELAY-1:0][31:0] upper_delay;
+  logic [DELAY-1:0]       line_delay;
+  logic [DELAY-1:0][4:0]  position_upper_delay;
+  logic [DELAY-1:0][4:0]  position_lower_delay;
+  logic [31:0]            upper_late;
+  logic                   line_late;
+  logic [4:0]             position_upper_late;
+  logic [4:0]             position_lower_late;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      delay_valid <= 1'b0;
+      delay_valid <= '0;
     end else begin
-      delay_valid <= sum_valid;
+      delay_valid <= delay_load[DELAY-2:0];
     end
   end
+
+  assign delay_load = {delay_valid, sum_valid};
+
+  for (genvar k = 0; k < DELAY; k++) begin : g_delay
+    logic gclk;
+
+    dpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (delay_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (gclk)
+    );
+
+    if (k == 0) begin : g_first
+      always_ff @(posedge gclk) begin
+        upper_delay[k] <= {halve(sum_imag), halve(sum_real)};
+        line_delay[k] <= sum_line;
+        position_upper_delay[k] <= sum_upper;
+        position_lower_delay[k] <= sum_lower;
+      end
+    end else begin : g_next
+      always_ff @(posedge gclk) begin
+        upper_delay[k] <= upper_delay[k-1];
+        line_delay[k] <= line_delay[k-1];
+        position_upper_delay[k] <= position_upper_delay[k-1];
+        position_lower_delay[k] <= position_lower_delay[k-1];
+      end
+    end
+  end
+
+  assign upper_late = upper_delay[DELAY-1];
+  assign line_late = line_delay[DELAY-1];
+  assign position_upper_late = position_upper_delay[DELAY-1];
+  assign position_lower_late = position_lower_delay[DELAY-1];
 
   // lower output through the twiddle product
   logic               product_valid;

@@ -144,26 +144,35 @@ module dpc_filter_unit (
   // coefficient c = -(sy hy + i sx hx), or a power of two outside the filter pass
   logic signed [15:0] half_x;
   logic signed [15:0] half_y;
+  logic signed [16:0] term_real;
+  logic signed [16:0] term_imag;
   logic signed [16:0] filter_real;
   logic signed [16:0] filter_imag;
   logic signed [17:0] coefficient_real;
   logic signed [17:0] coefficient_difference;
   logic signed [17:0] coefficient_sum;
   logic signed [17:0] gain_coefficient;
-  logic [3:0]         round_shift;
+  logic [3:0]         shift_next;
+  logic [3:0]         round_shift_real;
+  logic [3:0]         round_shift_imag;
 
   assign half_x = side_low_is_x[3] ? coefficient_word[15:0] : coefficient_word[31:16];
   assign half_y = side_low_is_x[3] ? coefficient_word[31:16] : coefficient_word[15:0];
 
   always_comb begin
-    filter_real = side_y_negative[3] ? 17'(half_y) : -17'(half_y);
-    filter_imag = side_x_negative[3] ? 17'(half_x) : -17'(half_x);
+    term_real = side_y_negative[3] ? 17'(half_y) : -17'(half_y);
+    term_imag = side_x_negative[3] ? 17'(half_x) : -17'(half_x);
     if (side_y_zero[3]) begin
-      filter_real = 17'sd0;
+      term_real = 17'sd0;
     end
     if (side_x_zero[3]) begin
-      filter_imag = 17'sd0;
+      term_imag = 17'sd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    filter_real <= term_real;
+    filter_imag <= term_imag;
   end
 
   // an inverse gain above 12 moves into the coefficient so the shift stays at or above 0
@@ -175,55 +184,85 @@ module dpc_filter_unit (
         coefficient_real <= 18'(filter_real);
         coefficient_difference <= 18'(filter_imag) - 18'(filter_real);
         coefficient_sum <= 18'(filter_real) + 18'(filter_imag);
-        round_shift <= 4'd12 - gain;
       end
       ModeGain: begin
         coefficient_real <= gain_coefficient;
         coefficient_difference <= -gain_coefficient;
         coefficient_sum <= gain_coefficient;
-        round_shift <= (gain_inverse > 4'd12) ? 4'd0 : 4'd12 - gain_inverse;
       end
       default: begin
         coefficient_real <= 18'sd4096;
         coefficient_difference <= -18'sd4096;
         coefficient_sum <= 18'sd4096;
-        round_shift <= 4'd12;
       end
     endcase
   end
 
-  // point register, aligned with the coefficient
+  always_comb begin
+    case (mode)
+      ModeFilter: shift_next = 4'd12 - gain;
+      ModeGain:   shift_next = (gain_inverse > 4'd12) ? 4'd0 : 4'd12 - gain_inverse;
+      default:    shift_next = 4'd12;
+    endcase
+  end
+
+  // one copy of the shift for each component, kept apart in synthesis
+  (* keep *) always_ff @(posedge clk) begin
+    round_shift_real <= shift_next;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    round_shift_imag <= shift_next;
+  end
+
+  // point registers, aligned with the coefficient
+  logic               held_valid;
+  logic [31:0]        held_point;
   logic               operand_valid;
   logic signed [16:0] operand_real;
   logic signed [16:0] operand_imag;
   logic signed [17:0] operand_sum;
-  logic [5:0]         index_delay [5];
+  logic [5:0]         index_delay [7];
+  logic               held_gclk;
   logic               operand_gclk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held_valid <= 1'b0;
       operand_valid <= 1'b0;
     end else begin
-      operand_valid <= point_valid;
+      held_valid <= point_valid;
+      operand_valid <= held_valid;
     end
   end
 
-  dpc_clock_gate u_gate_operand (
+  dpc_clock_gate u_gate_held (
     .clk         (clk),
     .enable      (point_valid),
+    .test_enable (scan_en),
+    .gated_clk   (held_gclk)
+  );
+
+  dpc_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (held_valid),
     .test_enable (scan_en),
     .gated_clk   (operand_gclk)
   );
 
+  always_ff @(posedge held_gclk) begin
+    held_point <= point;
+  end
+
   always_ff @(posedge operand_gclk) begin
-    operand_real <= 17'($signed(point[15:0]));
-    operand_imag <= 17'($signed(point[31:16]));
-    operand_sum <= 18'($signed(point[15:0])) + 18'($signed(point[31:16]));
+    operand_real <= 17'($signed(held_point[15:0]));
+    operand_imag <= 17'($signed(held_point[31:16]));
+    operand_sum <= 18'($signed(held_point[15:0])) + 18'($signed(held_point[31:16]));
   end
 
   always_ff @(posedge clk) begin
     index_delay[0] <= point_index;
-    for (int i = 1; i < 5; i++) begin
+    for (int i = 1; i < 7; i++) begin
       index_delay[i] <= index_delay[i-1];
     end
   end
@@ -248,66 +287,74 @@ module dpc_filter_unit (
     .out_imag     (product_imag)
   );
 
-  // half to even by adding 2^(n-1) - 1 and the bit of weight 2^n before the shift
-  function automatic logic signed [34:0] bias(input logic signed [33:0] value, input logic [3:0] shift);
-    logic [34:0] offset;
-    offset = (35'd1 << shift) >> 1;
-    if (shift != 4'd0) begin
-      offset = offset - 35'd1 + 35'(value[6'(shift)]);
-    end
-    return 35'(value) + $signed(offset);
+  // half to even: shift first, then add the round bit, which is set above half and at
+  // half when the kept value is odd
+  function automatic logic round_up(input logic [12:0] value, input logic [3:0] shift);
+    logic [12:0] weight;
+    logic        half;
+    logic        sticky;
+    logic        odd;
+    weight = 13'd1 << shift;
+    half = |(value & (weight >> 1));
+    sticky = |(value & ((weight >> 1) - 13'd1));
+    odd = |(value & weight);
+    return half & (sticky | odd);
   endfunction
 
-  function automatic logic [15:0] shift_saturate(input logic signed [34:0] value, input logic [3:0] shift);
-    logic signed [34:0] shifted;
-    shifted = value >>> shift;
-    if (shifted > 35'sd32767) begin
+  function automatic logic [15:0] round_saturate(input logic signed [33:0] value, input logic up);
+    logic signed [34:0] rounded;
+    rounded = 35'(value) + $signed({34'd0, up});
+    if (rounded > 35'sd32767) begin
       return 16'h7FFF;
-    end else if (shifted < -35'sd32768) begin
+    end else if (rounded < -35'sd32768) begin
       return 16'h8000;
     end
-    return shifted[15:0];
+    return rounded[15:0];
   endfunction
 
-  logic               biased_valid;
-  logic signed [34:0] biased_real;
-  logic signed [34:0] biased_imag;
-  logic               biased_gclk;
+  logic               shifted_valid;
+  logic signed [33:0] shifted_real;
+  logic signed [33:0] shifted_imag;
+  logic               up_real;
+  logic               up_imag;
+  logic               shifted_gclk;
   logic               result_gclk;
 
-  dpc_clock_gate u_gate_biased (
+  dpc_clock_gate u_gate_shifted (
     .clk         (clk),
     .enable      (product_valid),
     .test_enable (scan_en),
-    .gated_clk   (biased_gclk)
+    .gated_clk   (shifted_gclk)
   );
 
   dpc_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (biased_valid),
+    .enable      (shifted_valid),
     .test_enable (scan_en),
     .gated_clk   (result_gclk)
   );
 
-  always_ff @(posedge biased_gclk) begin
-    biased_real <= bias(product_real, round_shift);
-    biased_imag <= bias(product_imag, round_shift);
+  always_ff @(posedge shifted_gclk) begin
+    shifted_real <= product_real >>> round_shift_real;
+    shifted_imag <= product_imag >>> round_shift_imag;
+    up_real <= round_up(product_real[12:0], round_shift_real);
+    up_imag <= round_up(product_imag[12:0], round_shift_imag);
   end
 
   always_ff @(posedge result_gclk) begin
-    result <= {shift_saturate(biased_imag, round_shift), shift_saturate(biased_real, round_shift)};
+    result <= {round_saturate(shifted_imag, up_imag), round_saturate(shifted_real, up_real)};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      biased_valid <= 1'b0;
+      shifted_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      biased_valid <= product_valid;
-      result_valid <= biased_valid;
+      shifted_valid <= product_valid;
+      result_valid <= shifted_valid;
     end
   end
 
-  assign result_index = index_delay[4];
+  assign result_index = index_delay[6];
 
 endmodule

@@ -23,7 +23,7 @@ module dpc_integrator #(
   localparam int UNITS = BUTTERFLY_UNITS;
 
   // tile writer
-  logic        fill_pair;
+  logic [5:0]  fill_pair;
   logic        writer_request;
   logic        writer_parity;
   logic [7:0]  writer_address;
@@ -83,7 +83,7 @@ module dpc_integrator #(
     logic        capture_gclk;
 
     always_comb begin
-      if (fill_pair == PAIR) begin
+      if (fill_pair[b] == PAIR) begin
         enable_next = writer_request & (writer_parity == PARITY);
         write_next = 1'b1;
       end else begin
@@ -105,7 +105,7 @@ module dpc_integrator #(
     end
 
     always_ff @(posedge clk) begin
-      bank_address[b] <= (fill_pair == PAIR) ? writer_address : engine_address;
+      bank_address[b] <= (fill_pair[b] == PAIR) ? writer_address : engine_address;
     end
 
     dpc_clock_gate u_gate_data (
@@ -116,7 +116,7 @@ module dpc_integrator #(
     );
 
     always_ff @(posedge data_gclk) begin
-      write_data <= (fill_pair == PAIR) ? writer_data : engine_data[PARITY];
+      write_data <= (fill_pair[b] == PAIR) ? writer_data : engine_data[PARITY];
     end
 
     dpc_sram_256x64 u_bank (
@@ -143,8 +143,8 @@ module dpc_integrator #(
   end
 
   // the engine reads the pair that is not filling
-  assign engine_read[0] = fill_pair ? bank_capture[0] : bank_capture[2];
-  assign engine_read[1] = fill_pair ? bank_capture[1] : bank_capture[3];
+  assign engine_read[0] = fill_pair[4] ? bank_capture[0] : bank_capture[2];
+  assign engine_read[1] = fill_pair[5] ? bank_capture[1] : bank_capture[3];
 
   // sequencer
   logic [UNITS-1:0]       issue_valid;
@@ -152,7 +152,8 @@ module dpc_integrator #(
   logic [UNITS-1:0][4:0]  issue_upper;
   logic [UNITS-1:0][4:0]  issue_lower;
   logic [UNITS-1:0][3:0]  issue_twiddle;
-  logic                   swap;
+  logic [31:0]           store_swap;
+  logic [31:0]           store_swap_n;
   logic                   shift;
   logic [1:0][63:0]       shift_in;
   logic [1:0][63:0]       bottom;
@@ -185,7 +186,8 @@ module dpc_integrator #(
     .issue_upper        (issue_upper),
     .issue_lower        (issue_lower),
     .issue_twiddle      (issue_twiddle),
-    .swap               (swap),
+    .store_swap         (store_swap),
+    .store_swap_n       (store_swap_n),
     .shift              (shift),
     .shift_in           (shift_in),
     .bottom             (bottom),
@@ -251,7 +253,8 @@ module dpc_integrator #(
   ) u_line_store (
     .clk            (clk),
     .scan_en        (scan_en),
-    .swap           (swap),
+    .swap           (store_swap),
+    .swap_n         (store_swap_n),
     .read_upper     (read_upper),
     .read_lower     (read_lower),
     .upper_data     (upper_data),

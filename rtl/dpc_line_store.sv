@@ -3,7 +3,8 @@ module dpc_line_store #(
 ) (
   input  logic                   clk,
   input  logic                   scan_en,
-  input  logic                   swap,
+  input  logic [31:0]            swap,
+  input  logic [31:0]            swap_n,
   // butterfly reads
   input  logic [UNITS-1:0][63:0] read_upper,
   input  logic [UNITS-1:0][63:0] read_lower,
@@ -38,16 +39,24 @@ module dpc_line_store #(
   // butterfly reads, one-hot selects over line and position
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
-      upper_data[u] = '0;
-      lower_data[u] = '0;
+      logic [63:0] upper_select;
+      logic [63:0] lower_select;
+      logic [31:0] upper_point;
+      logic [31:0] lower_point;
+      upper_select = read_upper[u];
+      lower_select = read_lower[u];
+      upper_point = '0;
+      lower_point = '0;
       for (int l = 0; l < 2; l++) begin
         if (UNITS != 2 || l == u) begin
           for (int p = 0; p < 32; p++) begin
-            upper_data[u] = upper_data[u] | (compute[l][p] & {32{read_upper[u][32*l+p]}});
-            lower_data[u] = lower_data[u] | (compute[l][p] & {32{read_lower[u][32*l+p]}});
+            upper_point = upper_point | (compute[l][p] & {32{upper_select[32*l+p]}});
+            lower_point = lower_point | (compute[l][p] & {32{lower_select[32*l+p]}});
           end
         end
       end
+      upper_data[u] = upper_point;
+      lower_data[u] = lower_point;
     end
   end
 
@@ -61,7 +70,7 @@ module dpc_line_store #(
       logic        gclk;
 
       always_comb begin
-        enable = swap;
+        enable = swap[p];
         next = transfer[p][32*l +: 32];
         for (int u = 0; u < UNITS; u++) begin
           if (write_valid[u] && unit_line(u, write_line[u]) == 1'(l)) begin
@@ -93,10 +102,11 @@ module dpc_line_store #(
   end
 
   // transfer buffer takes the transform output in frequency order
-  logic transfer_enable;
-  logic transfer_gclk;
+  logic        transfer_enable;
+  logic        transfer_gclk;
+  logic [63:0] shifted [32];
 
-  assign transfer_enable = swap | shift;
+  assign transfer_enable = swap[0] | shift;
 
   dpc_clock_gate u_gate_transfer (
     .clk         (clk),
@@ -105,17 +115,19 @@ module dpc_line_store #(
     .gated_clk   (transfer_gclk)
   );
 
+  always_comb begin
+    for (int i = 0; i < 30; i++) begin
+      shifted[i] = transfer[i+2];
+    end
+    shifted[30] = shift_in[0];
+    shifted[31] = shift_in[1];
+  end
+
+  // each word takes its own copies of swap, which are always complementary
   always_ff @(posedge transfer_gclk) begin
-    if (swap) begin
-      for (int i = 0; i < 32; i++) begin
-        transfer[i] <= {compute[1][bitrev5(5'(i))], compute[0][bitrev5(5'(i))]};
-      end
-    end else begin
-      for (int i = 0; i < 30; i++) begin
-        transfer[i] <= transfer[i+2];
-      end
-      transfer[30] <= shift_in[0];
-      transfer[31] <= shift_in[1];
+    for (int i = 0; i < 32; i++) begin
+      transfer[i] <= ({64{swap[i]}} & {compute[1][bitrev5(5'(i))], compute[0][bitrev5(5'(i))]})
+                   | ({64{swap_n[i]}} & shifted[i]);
     end
   end
 

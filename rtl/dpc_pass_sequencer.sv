@@ -13,7 +13,8 @@ module dpc_pass_sequencer #(
   output logic [UNITS-1:0][4:0] issue_lower,
   output logic [UNITS-1:0][3:0] issue_twiddle,
   // line store
-  output logic                  swap,
+  output logic [31:0]           store_swap,
+  output logic [31:0]           store_swap_n,
   output logic                  shift,
   output logic [1:0][63:0]      shift_in,
   input  logic [1:0][63:0]      bottom,
@@ -43,15 +44,15 @@ module dpc_pass_sequencer #(
 );
 
   // A butterfly needs results that the previous stage issued up to 16 butterflies further
-  // on, and a result is readable 5 cycles after its operands were read, so a stage must
-  // last at least 5 + ceil(16 / UNITS) cycles.
-  localparam int SLOTS = (UNITS == 1) ? 32 : (UNITS == 2) ? 16 : 11;
+  // on, and a result is readable 6 cycles after its operands were read, so a stage must
+  // last at least 6 + ceil(16 / UNITS) cycles.
+  localparam int SLOTS = (UNITS == 1) ? 32 : (UNITS == 2) ? 16 : 12;
   localparam int ISSUE_CYCLES = 5 * SLOTS;
-  localparam int COMPUTE_CYCLES = ISSUE_CYCLES + 5;
+  localparam int COMPUTE_CYCLES = ISSUE_CYCLES + 6;
 
-  // coefficient tags lead points by 4 cycles and results trail them by 5
+  // coefficient tags lead points by 4 cycles and results trail them by 7
   localparam int TAG_LEAD = 4;
-  localparam int DRAIN_LAST = 64 + TAG_LEAD + 4;
+  localparam int DRAIN_LAST = 64 + TAG_LEAD + 6;
 
   // the last of 16 load reads arrives 3 cycles after it issues
   localparam int LOAD_LAST = 18;
@@ -80,6 +81,7 @@ module dpc_pass_sequencer #(
   transfer_state_t transfer_state;
   logic [5:0]      sequence_number;
   logic            step_ready;
+  logic            swap;
 
   // swap is registered because it selects every line store flop
   assign step_ready = running & (~step_busy | (compute_done & transfer_done));
@@ -89,6 +91,21 @@ module dpc_pass_sequencer #(
       swap <= 1'b0;
     end else begin
       swap <= step_ready & ~swap;
+    end
+  end
+
+  // The line store takes a true and an inverted copy of swap per transfer word, which
+  // holds each copy near 66 loads and lets every word select with one AND-OR gate a bit.
+  // The copies are kept so that synthesis does not merge them back into one.
+  for (genvar w = 0; w < 32; w++) begin : g_store_swap
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        store_swap[w] <= 1'b0;
+        store_swap_n[w] <= 1'b1;
+      end else begin
+        store_swap[w] <= step_ready & ~swap;
+        store_swap_n[w] <= ~(step_ready & ~swap);
+      end
     end
   end
 
@@ -206,7 +223,7 @@ module dpc_pass_sequencer #(
   logic       drain_row;
   logic       drain_inverse;
   logic       load_row;
-  logic       load_inverse;
+  logic [3:0] load_inverse;
   logic [3:0] drain_line;
   logic [3:0] load_line;
   logic       serial_valid;
@@ -220,7 +237,15 @@ module dpc_pass_sequencer #(
   assign drain_row = (drain_job[5:4] == 2'd0) | (drain_job[5:4] == 2'd3);
   assign drain_inverse = drain_job[5];
   assign load_row = (load_job[5:4] == 2'd0) | (load_job[5:4] == 2'd3);
-  assign load_inverse = load_job[5];
+
+  // one copy of the inverse bit per 32-bit quarter of shift_in, kept apart in synthesis
+  for (genvar q = 0; q < 4; q++) begin : g_load_inverse
+    (* keep *) always_ff @(posedge clk) begin
+      if (swap) begin
+        load_inverse[q] <= next_load[5];
+      end
+    end
+  end
   assign drain_line = drain_job[3:0];
   assign load_line = load_job[3:0];
   assign drain_mode = drain_job[5:4];
@@ -231,8 +256,10 @@ module dpc_pass_sequencer #(
       transfer_count <= 7'd0;
     end else if (swap) begin
       transfer_count <= 7'd0;
-      if (compute_valid) begin
-        transfer_state <= (compute_job[5:4] == 2'd3) ? TransferPhase : TransferDrain;
+      if (compute_valid && compute_job[5:4] == 2'd3) begin
+        transfer_state <= TransferPhase;
+      end else if (compute_valid) begin
+        transfer_state <= TransferDrain;
       end else if (can_load) begin
         transfer_state <= TransferLoad;
       end else begin
@@ -251,7 +278,11 @@ module dpc_pass_sequencer #(
             transfer_count <= transfer_count + 7'd1;
             if (transfer_count == 7'd63) begin
               transfer_count <= 7'd0;
-              transfer_state <= load_valid ? TransferLoad : TransferDone;
+              if (load_valid) begin
+                transfer_state <= TransferLoad;
+              end else begin
+                transfer_state <= TransferDone;
+              end
             end
           end
         end
@@ -279,8 +310,10 @@ module dpc_pass_sequencer #(
                       & (transfer_count >= 7'(TAG_LEAD)) & (transfer_count < 7'(64 + TAG_LEAD));
 
   always_comb begin
+    logic [63:0] word;
     logic [31:0] selected;
-    selected = bottom[serial[1]][32*serial[0] +: 32];
+    word = bottom[serial[1]];
+    selected = serial[0] ? word[63:32] : word[31:0];
     point = drain_inverse ? {selected[15:0], selected[31:16]} : selected;
   end
 
@@ -311,7 +344,11 @@ module dpc_pass_sequencer #(
   // the inverse runs on swapped points, so the phase is the stored Q
   always_comb begin
     logic [15:0] phase;
-    phase = phase_round ? bottom[transfer_count[0]][63:48] : bottom[transfer_count[0]][31:16];
+    if (phase_round) begin
+      phase = transfer_count[0] ? bottom[1][63:48] : bottom[0][63:48];
+    end else begin
+      phase = transfer_count[0] ? bottom[1][31:16] : bottom[0][31:16];
+    end
     phase_record = {phase, sequence_number, drain_line, phase_round, transfer_count[4:0]};
   end
 
@@ -337,10 +374,17 @@ module dpc_pass_sequencer #(
     end else begin
       pair = bank_read;
     end
-    if (load_inverse) begin
-      for (int i = 0; i < 2; i++) begin
-        pair[i] = {swap_halves(pair[i][63:32]), swap_halves(pair[i][31:0])};
-      end
+    if (load_inverse[0]) begin
+      pair[0][31:0] = swap_halves(pair[0][31:0]);
+    end
+    if (load_inverse[1]) begin
+      pair[0][63:32] = swap_halves(pair[0][63:32]);
+    end
+    if (load_inverse[2]) begin
+      pair[1][31:0] = swap_halves(pair[1][31:0]);
+    end
+    if (load_inverse[3]) begin
+      pair[1][63:32] = swap_halves(pair[1][63:32]);
     end
     shift_in = ((transfer_state == TransferPhase) && !phase_round) ? bottom : pair;
   end

@@ -8,7 +8,7 @@ module dpc_tile_writer (
   input  logic [3:0]  cfg_gain,
   input  logic [3:0]  cfg_gain_inverse,
   input  logic        tile_finished,
-  output logic        fill_pair,
+  output logic [5:0]  fill_pair,
   output logic        write_request,
   output logic        write_parity,
   output logic [7:0]  write_address,
@@ -42,11 +42,21 @@ module dpc_tile_writer (
     end
   end
 
+  // copies of the filling pair, one per tile bank and one per engine read half
+  for (genvar c = 0; c < 6; c++) begin : g_fill_pair
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_pair[c] <= 1'b0;
+      end else if (tile_complete && !processing) begin
+        fill_pair[c] <= ~fill_pair[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       point_count <= 10'd0;
       sequence_count <= 6'd0;
-      fill_pair <= 1'b0;
       processing <= 1'b0;
       tile_start <= 1'b0;
       overrun <= 1'b0;
@@ -61,7 +71,6 @@ module dpc_tile_writer (
         sequence_count <= (rec_start ? 6'd0 : sequence_count) + 6'(tile_complete);
       end
       if (tile_complete && !processing) begin
-        fill_pair <= ~fill_pair;
         processing <= 1'b1;
         tile_sequence <= sequence_count;
         tile_gain <= (cfg_gain > 4'd12) ? 4'd12 : cfg_gain;
