@@ -5,9 +5,9 @@ Varde-DPC computes the centre of mass of every diffraction pattern delivered by 
 pixelated electron detector and integrates the resulting differential phase contrast
 (DPC) over 32 x 32 tiles of scan positions. It is one flat ASAP7 block, ``varde_dpc``,
 clocked at 1.0 GHz, with nine SRAM macros. This document is the specification: it fixes
-every format, rounding point and ordering rule, and the C reference model in ``model/``
+every format, rounding point and ordering rule, and the C reference model
 follows it bit for bit. Port and register behaviour as seen from outside is collected in
-the interface description (``doc/interface.rst``).
+the interface description.
 
 Names
 -----
@@ -19,7 +19,7 @@ Level, top module, sign-off configuration  ``varde_dpc``
 Clocks                                     ``core_clk`` (1.0 GHz), ``ring_clk`` (100 MHz)
 Modes                                      ``func``, ``shift``
 Resets                                     ``core_rst_n``, ``ring_rst_n`` (active low)
-Sizing parameter                           ``BUTTERFLY_UNITS`` (default 2, legal 1 to 3)
+Sizing parameter                           ``BUTTERFLY_UNITS`` (1, legal 1 to 3)
 =========================================  ==============================================
 
 ``ring_clk`` is asynchronous to ``core_clk``. In ``shift`` mode both clocks run at
@@ -93,10 +93,13 @@ next pattern that opens with the enable set carries the flag in its shadow and c
 and the flag is then cleared. The tile writer restarts at point 0 of tile 0 when a record
 carries the flag (see Tile filling).
 
-The abort command (``CONTROL.abort``) is accepted only while the enable is 0. It discards
-the open pattern, if any, without a record, clears its word count and sums, and the
-shadow is reloaded in the following cycle because no pattern is then open. A pattern
-that the detector left unfinished can therefore be cleared without a core reset.
+The abort command (``CONTROL.abort``) is accepted only when the enable was 0 before the
+write that carries it. It discards the open pattern, if any, without a record, clears its
+word count and sums, and the shadow is reloaded in the following cycle because no pattern
+is then open. A pattern that the detector left unfinished can therefore be cleared
+without a core reset. Writing 0x2 to ``CONTROL`` while the enable is set clears the
+enable, but the abort is refused and ``STATUS[8]`` is set. Writing 0x3 while the enable
+is 0 aborts, sets the enable and sets the start flag.
 
 Masked sums
 ~~~~~~~~~~~
@@ -124,13 +127,13 @@ With cx and cy the context's raw 8.4 centres:
 
 For S > 0 and a pattern of at least 16 words:
 
-* q = floor((32 |Sx| + S) / (2 S)), which is round(16 Sx / S) in magnitude, with ties
+* q = floor((32 ``|Sx|`` + S) / (2 S)), which is round(16 Sx / S) in magnitude, with ties
   away from zero;
 * Cx = q when Sx >= 0, else -q;
 * Cx is clamped to -32768 to 32767, and the saturation flag is set when either axis is
   clamped.
 
-Cy follows from Sy in the same way. Because |Sx| is at most 4095 S, q is at most 65,520
+Cy follows from Sy in the same way. Because ``|Sx|`` is at most 4095 S, q is at most 65,520
 and needs 16 bits. Each axis has its own divider, which forms two quotient bits a cycle.
 
 For S = 0, Cx = Cy = 0 and the zero-sum flag is set. A pattern of fewer than 16 words is
@@ -152,10 +155,14 @@ mom_flags[1]       centroid saturated (either axis clamped)
 mom_flags[2]       length error
 =================  ==========================================================
 
+A pattern of fewer than 16 words also gets the zero-sum flag when its S is 0, so its
+flags are 5. The saturation flag is always 0 on such a pattern, because it is not
+divided.
+
 The moment latency L is the number of cycles from the cycle in which a pattern's last
 word is on the pins to the cycle in which its record is on ``mom_valid`` and
 ``mom_data``, with the output queue empty. L is the same for every pattern, at most 32.
-The pipeline plan below gives L = 25.
+The pipeline below gives L = 29.
 
 Records enter a two-entry output queue whose head drives ``mom_valid``, ``mom_data`` and
 ``mom_flags`` from registers. A record leaves in each cycle with ``mom_valid`` and
@@ -173,15 +180,19 @@ Stage                                                  Cycles  Total
 input register                                         1       1
 mask address register, bank read, bank register, mux   3       4
 lane multiply, 12 x 8 bits                             2       6
-adder trees for M and K                                2       8
-row accumulate                                         1       9
-y times row M, pattern accumulate                      2       11
-centre correction, 12 x 34 bit multiply and subtract   3       14
-divider set-up (magnitudes, saturation test)           1       15
-divide, 16 quotient bits at 2 a cycle                  8       23
-round, sign, saturate                                  1       24
-output register                                        1       25
+adder trees for M and K, groups of 4, pairs, word      3       9
+row accumulate                                         1       10
+y times row M, pattern accumulate                      2       12
+centre correction, load and three nibble steps         5       17
+divider set-up (numerators, divisor multiples)         1       18
+divider load                                           1       19
+divide, 16 quotient bits at 2 a cycle                  8       27
+round, sign, saturate                                  1       28
+output register                                        1       29
 =====================================================  ======  =====
+
+The centre correction multiplies S by one 4-bit digit of the centre in each of
+three cycles and subtracts each product, shifted, from 16 X one cycle later.
 
 Integrator
 ----------
@@ -269,13 +280,13 @@ pass reads and writes the tile once.
 Filter
 ~~~~~~
 
-For a frequency index u (0 to 31) the magnitude is |k| = min(u, 32 - u) (0 to 16) and
+For a frequency index u (0 to 31) the magnitude is ``|k|`` = min(u, 32 - u) (0 to 16) and
 the sign is +1 for u = 1 to 15, -1 for u = 17 to 31, and 0 for u = 0 and u = 16. Bin 16
 is its own mirror and takes the sign 0 on either axis.
 
-For the point at column index u (kx) and row index v (ky), with a = min(|kx|, |ky|) and
-b = max(|kx|, |ky|), the filter word is read at address b (b + 1) / 2 + a (0 to 152).
-The word holds two Q4.12 values. When |kx| <= |ky|, hx = word[15:0] and hy = word[31:16];
+For the point at column index u (kx) and row index v (ky), with a = min(``|kx|``, ``|ky|``) and
+b = max(``|kx|``, ``|ky|``), the filter word is read at address b (b + 1) / 2 + a (0 to 152).
+The word holds two Q4.12 values. When ``|kx| <= |ky|``, hx = word[15:0] and hy = word[31:16];
 otherwise hx = word[31:16] and hy = word[15:0].
 
 The coefficient is c = -(sy hy + i sx hx), so cI = -sy hy and cQ = -sx hx (exact, up to

@@ -18,133 +18,145 @@ module dpc_centre_correction (
   output logic [2:0]         centred_tag
 );
 
-  logic        first_valid;
-  logic        second_valid;
-  logic        first_clk;
-  logic        second_clk;
-  logic        centred_clk;
-  logic        step_clk;
-  logic [33:0] first_sum;
-  logic [33:0] second_sum;
-  logic [2:0]  first_tag;
-  logic [2:0]  second_tag;
-  logic [7:0]  first_high_x;
-  logic [7:0]  first_high_y;
-  logic [3:0]  second_high_x;
-  logic [3:0]  second_high_y;
-  logic        step_first;
-  logic        step_second;
-  logic        step_third;
-  logic [41:0] multiplicand;
-  logic [3:0]  digit_x;
-  logic [3:0]  digit_y;
-  logic [47:0] base_x;
-  logic [47:0] base_y;
-  logic [45:0] product_x;
-  logic [45:0] product_y;
+  localparam int DEPTH = 5;
 
-  // sum and flags of every record, three stages
+  logic [DEPTH-1:0] record_valid;
+  logic [DEPTH-1:0] record_load;
+  logic [33:0]      multiplicand;
+  logic             multiplicand_clk;
+  logic [40:0]      moment [2];
+  logic [11:0]      centre [2];
+
+  // sum and flags of every record
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_valid   <= 1'b0;
-      second_valid  <= 1'b0;
-      centred_valid <= 1'b0;
+      record_valid <= '0;
     end else begin
-      first_valid   <= valid;
-      second_valid  <= first_valid;
-      centred_valid <= second_valid;
+      record_valid <= record_load;
     end
   end
 
-  assign busy = first_valid | second_valid | centred_valid;
+  assign record_load = {record_valid[DEPTH-2:0], valid};
 
-  dpc_clock_gate u_first_gate (
-    .clk         (clk),
-    .enable      (valid),
-    .test_enable (scan_en),
-    .gated_clk   (first_clk)
-  );
+  for (genvar stage = 0; stage < DEPTH; stage++) begin : g_record
+    logic        record_clk;
+    logic [36:0] data;
 
-  dpc_clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (first_valid),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+    dpc_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
 
-  dpc_clock_gate u_centred_gate (
-    .clk         (clk),
-    .enable      (second_valid),
-    .test_enable (scan_en),
-    .gated_clk   (centred_clk)
-  );
-
-  always_ff @(posedge first_clk) begin
-    first_sum    <= sum;
-    first_tag    <= tag;
-    first_high_x <= centre_x[11:4];
-    first_high_y <= centre_y[11:4];
+    if (stage == 0) begin : g_first
+      always_ff @(posedge record_clk) begin
+        data <= {tag, sum};
+      end
+    end else begin : g_next
+      always_ff @(posedge record_clk) begin
+        data <= g_record[stage-1].data;
+      end
+    end
   end
 
-  always_ff @(posedge second_clk) begin
-    second_sum    <= first_sum;
-    second_tag    <= first_tag;
-    second_high_x <= first_high_x[7:4];
-    second_high_y <= first_high_y[7:4];
-  end
-
-  always_ff @(posedge centred_clk) begin
-    centred_sum <= second_sum;
-    centred_tag <= second_tag;
-  end
+  assign {centred_tag, centred_sum} = g_record[DEPTH-1].data;
+  assign centred_valid              = record_valid[DEPTH-1];
+  assign busy                       = |record_valid;
 
   // one centre nibble a cycle, low nibble first
   // patterns of 16 words or more close at least 16 cycles apart, so one
-  // multiplier per axis serves all three steps; short patterns skip it
-  // step selects come straight from flops, ahead of the wide multiplexers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      step_first  <= 1'b0;
-      step_second <= 1'b0;
-      step_third  <= 1'b0;
-    end else begin
-      step_first  <= long_next;
-      step_second <= step_first;
-      step_third  <= step_second;
-    end
-  end
-
-  always_comb begin
-    if (step_first) begin
-      multiplicand = {8'd0, sum};
-      digit_x      = centre_x[3:0];
-      digit_y      = centre_y[3:0];
-    end else if (step_second) begin
-      multiplicand = {4'd0, first_sum, 4'd0};
-      digit_x      = first_high_x[3:0];
-      digit_y      = first_high_y[3:0];
-    end else begin
-      multiplicand = {second_sum, 8'd0};
-      digit_x      = second_high_x;
-      digit_y      = second_high_y;
-    end
-  end
-
-  assign product_x = multiplicand * digit_x;
-  assign product_y = multiplicand * digit_y;
-  assign base_x    = step_first ? {3'd0, moment_x, 4'd0} : centred_x;
-  assign base_y    = step_first ? {3'd0, moment_y, 4'd0} : centred_y;
-
-  dpc_clock_gate u_step_gate (
+  // multiplier per axis serves all three nibbles; short patterns skip it
+  dpc_clock_gate u_multiplicand_gate (
     .clk         (clk),
-    .enable      (step_first | step_second | step_third),
+    .enable      (g_axis[0].step[0]),
     .test_enable (scan_en),
-    .gated_clk   (step_clk)
+    .gated_clk   (multiplicand_clk)
   );
 
-  always_ff @(posedge step_clk) begin
-    centred_x <= base_x - {2'd0, product_x};
-    centred_y <= base_y - {2'd0, product_y};
+  always_ff @(posedge multiplicand_clk) begin
+    multiplicand <= sum;
   end
+
+  assign moment[0] = moment_x;
+  assign moment[1] = moment_y;
+  assign centre[0] = centre_x;
+  assign centre[1] = centre_y;
+
+  // each axis keeps its own step flops, because the selects fan out to
+  // the whole accumulator; keep stops synthesis from merging them
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    logic [4:0]  step;
+    logic [11:0] digits;
+    logic [37:0] partial;
+    logic [37:0] product;
+    logic [47:0] term;
+    logic [47:0] centred;
+    logic        digit_clk;
+    logic        product_clk;
+    logic        centred_clk;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        step <= '0;
+      end else begin
+        step <= {step[3:0], long_next};
+      end
+    end
+
+    dpc_clock_gate u_digit_gate (
+      .clk         (clk),
+      .enable      (step[0] | step[1] | step[2]),
+      .test_enable (scan_en),
+      .gated_clk   (digit_clk)
+    );
+
+    always_ff @(posedge digit_clk) begin
+      digits <= step[0] ? centre[axis] : {4'd0, digits[11:4]};
+    end
+
+    // nibble product as four shifted adds, which maps shallower than the
+    // booth multiplier that synthesis would build for a 34 x 4 product
+    always_comb begin
+      partial = '0;
+      for (int bit_index = 0; bit_index < 4; bit_index++) begin
+        partial = partial + ({38{digits[bit_index]}} & (38'(multiplicand) << bit_index));
+      end
+    end
+
+    dpc_clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (step[1] | step[2] | step[3]),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+      product <= partial;
+    end
+
+    // 16 X less the shifted products
+    always_comb begin
+      case (1'b1)
+        step[2]: term = {10'd0, product};
+        step[3]: term = {6'd0, product, 4'd0};
+        default: term = {2'd0, product, 8'd0};
+      endcase
+    end
+
+    dpc_clock_gate u_centred_gate (
+      .clk         (clk),
+      .enable      (step[0] | step[2] | step[3] | step[4]),
+      .test_enable (scan_en),
+      .gated_clk   (centred_clk)
+    );
+
+    always_ff @(posedge centred_clk) begin
+      centred <= step[0] ? {3'd0, moment[axis], 4'd0} : centred - term;
+    end
+  end
+
+  assign centred_x = g_axis[0].centred;
+  assign centred_y = g_axis[1].centred;
 
 endmodule

@@ -18,7 +18,7 @@ module dpc_centroid (
   output logic               record_start
 );
 
-  localparam int DEPTH = 9;
+  localparam int DEPTH = 10;
   localparam int WIDTH = 38;
 
   logic              divide;
@@ -26,6 +26,11 @@ module dpc_centroid (
   logic [31:0]       saturated_sum;
   logic [34:0]       divisor;
   logic [36:0]       divisor_triple;
+  logic [50:0]       numerator_x;
+  logic [50:0]       numerator_y;
+  logic              load_x;
+  logic              load_y;
+  logic              load_steps;
   logic [3:0]        steps;
   logic              divisor_clk;
   logic [15:0]       quotient_x;
@@ -45,6 +50,7 @@ module dpc_centroid (
   logic [15:0]       result_x;
   logic [15:0]       result_y;
   logic              record_clk;
+  logic [1:0]        unused_bits;
 
   // divider set-up
   assign zero_sum      = (sum == 34'd0);
@@ -58,15 +64,36 @@ module dpc_centroid (
     .gated_clk   (divisor_clk)
   );
 
+  assign unused_bits = {centred_x[46], centred_y[46]};
+
+  // numerators 32 |Sx| + S, with the negation folded into the carry in
   always_ff @(posedge divisor_clk) begin
-    divisor        <= {sum, 1'b0};
-    divisor_triple <= {1'b0, sum, 2'd0} + {2'd0, sum, 1'b0};
+    divisor            <= {sum, 1'b0};
+    divisor_triple     <= {1'b0, sum, 2'd0} + {2'd0, sum, 1'b0};
+    numerator_x[50:5]  <= (centred_x[45:0] ^ {46{centred_x[47]}}) + {45'd0, centred_x[47]} + {17'd0, sum[33:5]};
+    numerator_y[50:5]  <= (centred_y[45:0] ^ {46{centred_y[47]}}) + {45'd0, centred_y[47]} + {17'd0, sum[33:5]};
+    numerator_x[4:0]   <= sum[4:0];
+    numerator_y[4:0]   <= sum[4:0];
+  end
+
+  // one load flop per divider and one for the step count, kept apart
+  // through synthesis
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_x     <= 1'b0;
+      load_y     <= 1'b0;
+      load_steps <= 1'b0;
+    end else begin
+      load_x     <= divide;
+      load_y     <= divide;
+      load_steps <= divide;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       steps <= 4'd0;
-    end else if (divide) begin
+    end else if (load_steps) begin
       steps <= 4'd8;
     end else if (steps != 4'd0) begin
       steps <= steps - 4'd1;
@@ -76,10 +103,9 @@ module dpc_centroid (
   dpc_divider u_divider_x (
     .clk            (clk),
     .scan_en        (scan_en),
-    .load           (divide),
+    .load           (load_x),
     .step           (steps != 4'd0),
-    .centred        (centred_x),
-    .sum            (sum),
+    .numerator      (numerator_x),
     .divisor        (divisor),
     .divisor_triple (divisor_triple),
     .quotient       (quotient_x)
@@ -88,10 +114,9 @@ module dpc_centroid (
   dpc_divider u_divider_y (
     .clk            (clk),
     .scan_en        (scan_en),
-    .load           (divide),
+    .load           (load_y),
     .step           (steps != 4'd0),
-    .centred        (centred_y),
-    .sum            (sum),
+    .numerator      (numerator_y),
     .divisor        (divisor),
     .divisor_triple (divisor_triple),
     .quotient       (quotient_y)

@@ -3,16 +3,13 @@ module dpc_divider (
   input  logic               scan_en,
   input  logic               load,
   input  logic               step,
-  input  logic signed [47:0] centred,
-  input  logic [33:0]        sum,
+  input  logic [50:0]        numerator,
   input  logic [34:0]        divisor,
   input  logic [36:0]        divisor_triple,
   output logic [15:0]        quotient
 );
 
   logic        divider_clk;
-  logic        negative;
-  logic [45:0] numerator_high;
   logic [34:0] remainder;
   logic [15:0] digits;
   logic [36:0] shifted;
@@ -21,7 +18,7 @@ module dpc_divider (
   logic [37:0] less_three;
   logic [1:0]  digit;
   logic [34:0] next_remainder;
-  logic [6:0]  unused_bits;
+  logic [5:0]  unused_bits;
 
   dpc_clock_gate u_divider_gate (
     .clk         (clk),
@@ -30,17 +27,13 @@ module dpc_divider (
     .gated_clk   (divider_clk)
   );
 
-  // numerator 32 |Sx| + S, with the negation folded into the carry in
-  assign negative       = centred[47];
-  assign numerator_high = (centred[45:0] ^ {46{negative}}) + {45'd0, negative} + {17'd0, sum[33:5]};
-
   // radix 4 step against D, 2D and 3D
   assign shifted    = {remainder, digits[15:14]};
   assign less_one   = {1'b0, shifted} - {3'd0, divisor};
   assign less_two   = {1'b0, shifted} - {2'd0, divisor, 1'b0};
   assign less_three = {1'b0, shifted} - {1'b0, divisor_triple};
 
-  assign unused_bits = {centred[46], less_one[36:35], less_two[36:35], less_three[36:35]};
+  assign unused_bits = {less_one[36:35], less_two[36:35], less_three[36:35]};
 
   always_comb begin
     if (!less_three[37]) begin
@@ -61,8 +54,8 @@ module dpc_divider (
   // the quotient is below 2^16, so the top of the numerator is already below D
   always_ff @(posedge divider_clk) begin
     if (load) begin
-      remainder <= numerator_high[45:11];
-      digits    <= {numerator_high[10:0], sum[4:0]};
+      remainder <= numerator[50:16];
+      digits    <= numerator[15:0];
     end else begin
       remainder <= next_remainder;
       digits    <= {digits[13:0], digit};

@@ -21,7 +21,6 @@ module dpc_mask_fetch (
   logic         fetched_valid;
   logic [1:0]   fetch_bank;
   logic [1:0]   fetched_bank;
-  logic [1:0]   weight_bank;
   logic [191:0] fetch_pixels;
   logic [191:0] fetched_pixels;
   logic [127:0] read_data [4];
@@ -129,17 +128,27 @@ module dpc_mask_fetch (
   );
 
   always_ff @(posedge pixel_clk) begin
-    pixels      <= fetched_pixels;
-    weight_bank <= fetched_bank;
+    pixels <= fetched_pixels;
   end
 
-  always_comb begin
-    case (weight_bank)
-      2'd0:    weights = g_bank[0].data;
-      2'd1:    weights = g_bank[1].data;
-      2'd2:    weights = g_bank[2].data;
-      default: weights = g_bank[3].data;
-    endcase
+  // each lane gets its own copy of the bank select, because one select
+  // register would drive all 128 weight multiplexers; keep stops
+  // synthesis from merging the copies back into one
+  for (genvar lane = 0; lane < 16; lane++) begin : g_lane
+    logic [1:0] weight_bank;
+
+    (* keep *) always_ff @(posedge pixel_clk) begin
+      weight_bank <= fetched_bank;
+    end
+
+    always_comb begin
+      case (weight_bank)
+        2'd0:    weights[8*lane +: 8] = g_bank[0].data[8*lane +: 8];
+        2'd1:    weights[8*lane +: 8] = g_bank[1].data[8*lane +: 8];
+        2'd2:    weights[8*lane +: 8] = g_bank[2].data[8*lane +: 8];
+        default: weights[8*lane +: 8] = g_bank[3].data[8*lane +: 8];
+      endcase
+    end
   end
 
 endmodule

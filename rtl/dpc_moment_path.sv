@@ -64,15 +64,16 @@ module dpc_moment_path (
   logic [31:0]              record_sum;
   logic [2:0]               record_flags;
 
-  // word control, stages 2 to 9
-  logic [9:2]               stage_valid;
-  logic [9:0]               stage_index [9:2];
-  logic [9:2]               stage_close;
+  // word control, stages 2 to 10
+  logic [10:2]              stage_valid;
+  logic [9:0]               stage_index [10:2];
+  logic [10:2]              stage_close;
   logic                     add_valid;
-  logic                     add_first;
+  logic                     add_first [3];
+  logic [2:0]               row_column [3];
   logic                     add_close;
   logic                     pattern_done;
-  logic [10:1]              closing;
+  logic [11:1]              closing;
   logic [CONTEXT_WIDTH-1:0] pattern_context;
 
   dpc_pixel_input u_pixel_input (
@@ -107,7 +108,7 @@ module dpc_moment_path (
       add_valid    <= 1'b0;
       pattern_done <= 1'b0;
     end else begin
-      stage_valid  <= {stage_valid[8:2], word_valid};
+      stage_valid  <= {stage_valid[9:2], word_valid};
       add_valid    <= row_done;
       pattern_done <= add_valid & add_close;
     end
@@ -116,24 +117,31 @@ module dpc_moment_path (
   always_ff @(posedge clk) begin
     stage_index[2] <= word_index;
     stage_close[2] <= word_close;
-    for (int stage = 3; stage <= 9; stage++) begin
+    for (int stage = 3; stage <= 10; stage++) begin
       stage_index[stage] <= stage_index[stage-1];
       stage_close[stage] <= stage_close[stage-1];
     end
-    add_first <= (stage_index[9][9:3] == 7'd0);
-    add_close <= stage_close[9];
+    add_close <= stage_close[10];
   end
 
-  assign row_done = stage_valid[9] & ((stage_index[9][2:0] == 3'd7) | stage_close[9]);
+  // copies for the wide accumulators, kept apart through synthesis
+  for (genvar copy = 0; copy < 3; copy++) begin : g_copy
+    (* keep *) always_ff @(posedge clk) begin
+      row_column[copy] <= stage_index[8][2:0];
+      add_first[copy]  <= (stage_index[10][9:3] == 7'd0);
+    end
+  end
+
+  assign row_done = stage_valid[10] & ((stage_index[10][2:0] == 3'd7) | stage_close[10]);
 
   // pattern context travels beside the sums
   assign closing[1] = word_valid & word_close;
-  for (genvar stage = 2; stage <= 9; stage++) begin : g_closing
+  for (genvar stage = 2; stage <= 10; stage++) begin : g_closing
     assign closing[stage] = stage_valid[stage] & stage_close[stage];
   end
-  assign closing[10] = add_valid & add_close;
+  assign closing[11] = add_valid & add_close;
 
-  for (genvar stage = 2; stage <= 11; stage++) begin : g_context
+  for (genvar stage = 2; stage <= 12; stage++) begin : g_context
     logic context_clk;
 
     dpc_clock_gate u_context_gate (
@@ -156,7 +164,7 @@ module dpc_moment_path (
     end
   end
 
-  assign pattern_context = g_context[11].data;
+  assign pattern_context = g_context[12].data;
 
   dpc_mask_fetch u_mask_fetch (
     .clk         (clk),
@@ -185,20 +193,21 @@ module dpc_moment_path (
   end
 
   dpc_adder_tree u_adder_tree (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .valid         (stage_valid[6]),
-    .products      (products),
-    .partial_valid (stage_valid[7]),
-    .word_sum      (word_sum),
-    .word_moment   (word_moment)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .valid       (stage_valid[6]),
+    .products    (products),
+    .group_valid (stage_valid[7]),
+    .pair_valid  (stage_valid[8]),
+    .word_sum    (word_sum),
+    .word_moment (word_moment)
   );
 
   dpc_row_accumulator u_row_accumulator (
     .clk            (clk),
     .scan_en        (scan_en),
-    .valid          (stage_valid[8]),
-    .column         (stage_index[8][2:0]),
+    .valid          (stage_valid[9]),
+    .column         (row_column),
     .word_sum       (word_sum),
     .word_moment    (word_moment),
     .row_sum        (row_sum),
@@ -210,7 +219,7 @@ module dpc_moment_path (
     .clk            (clk),
     .scan_en        (scan_en),
     .row_valid      (row_done),
-    .row            (stage_index[9][9:3]),
+    .row            (stage_index[10][9:3]),
     .row_sum        (row_sum),
     .row_moment     (row_moment),
     .row_column_sum (row_column_sum),
@@ -226,7 +235,7 @@ module dpc_moment_path (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .valid         (pattern_done),
-    .long_next     (closing[10] & ~g_context[10].data[26]),
+    .long_next     (closing[11] & ~g_context[11].data[26]),
     .sum           (sum),
     .moment_x      (moment_x),
     .moment_y      (moment_y),

@@ -7,7 +7,7 @@ module dpc_pattern_accumulator (
   input  logic [29:0] row_moment,
   input  logic [28:0] row_column_sum,
   input  logic        add_valid,
-  input  logic        add_first,
+  input  logic        add_first [3],
   output logic [33:0] sum,
   output logic [40:0] moment_x,
   output logic [40:0] moment_y
@@ -42,11 +42,11 @@ module dpc_pattern_accumulator (
     row_product_high <= row_sum * row[6:4];
   end
 
-  // pattern sums
+  // pattern sums, one first-row copy each
   always_ff @(posedge pattern_clk) begin
-    sum      <= (add_first ? 34'd0 : sum) + {7'd0, held_sum};
-    moment_x <= (add_first ? 41'd0 : moment_x) + {8'd0, held_moment_x};
-    moment_y <= (add_first ? 41'd0 : moment_y) + ({10'd0, row_product_low} + {7'd0, row_product_high, 4'd0});
+    sum      <= (add_first[0] ? 34'd0 : sum) + {7'd0, held_sum};
+    moment_x <= (add_first[1] ? 41'd0 : moment_x) + {8'd0, held_moment_x};
+    moment_y <= (add_first[2] ? 41'd0 : moment_y) + {10'd0, row_product_low} + {7'd0, row_product_high, 4'd0};
   end
 
 endmodule

@@ -49,7 +49,13 @@ module dpc_registers (
 
   logic        request_synced;
   logic        request_seen;
+  logic        request_new;
   logic        request_taken;
+  logic        hold_clk;
+  logic        held_write;
+  logic [7:0]  held_address;
+  logic [31:0] held_data;
+  logic        held_toggle;
   logic        write_taken;
   logic        response_clk;
   logic [31:0] read_value;
@@ -83,15 +89,40 @@ module dpc_registers (
     request_seen <= request_synced;
   end
 
-  assign request_taken = (request_synced != request_seen) & rst_n & ring_rst_n;
-  assign write_taken   = request_taken & request_write;
+  assign request_new = (request_synced != request_seen) & rst_n & ring_rst_n;
+
+  // the request is copied into core_clk registers before any decoding, so
+  // the crossing ends on flops and its bounded delay holds no logic
+  dpc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (request_new),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_write   <= request_write;
+    held_address <= request_address;
+    held_data    <= request_data;
+    held_toggle  <= request_synced;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ring_rst_n) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= request_new;
+    end
+  end
+
+  assign write_taken = request_taken & held_write;
 
   // response channel
   always_ff @(posedge clk) begin
     if (!rst_n || !ring_rst_n) begin
       response_toggle <= 1'b0;
     end else if (request_taken) begin
-      response_toggle <= request_synced;
+      response_toggle <= held_toggle;
     end
   end
 
@@ -115,7 +146,7 @@ module dpc_registers (
   always_comb begin
     read_value    = 32'd0;
     read_unmapped = 1'b0;
-    case (request_address)
+    case (held_address)
       ADDRESS_ID:            read_value = ID_VALUE;
       ADDRESS_CONTROL:       read_value = {31'd0, cfg_enable};
       ADDRESS_CENTRE:        read_value = {4'd0, cfg_centre_y, 4'd0, cfg_centre_x};
@@ -132,9 +163,9 @@ module dpc_registers (
   end
 
   // write decode
-  assign mask_data_write   = write_taken & (request_address == ADDRESS_MASK_DATA);
-  assign filter_data_write = write_taken & (request_address == ADDRESS_FILTER_DATA);
-  assign abort_request     = write_taken & (request_address == ADDRESS_CONTROL) & request_data[1];
+  assign mask_data_write   = write_taken & (held_address == ADDRESS_MASK_DATA);
+  assign filter_data_write = write_taken & (held_address == ADDRESS_FILTER_DATA);
+  assign abort_request     = write_taken & (held_address == ADDRESS_CONTROL) & held_data[1];
   assign refused           = (mask_data_write & ~mask_writable) | (filter_data_write & ~filter_writable) | (abort_request & cfg_enable);
 
   // control
@@ -145,10 +176,10 @@ module dpc_registers (
       abort_pulse <= 1'b0;
     end else begin
       abort_pulse <= abort_request & ~cfg_enable;
-      if (write_taken && request_address == ADDRESS_CONTROL) begin
-        cfg_enable <= request_data[0];
+      if (write_taken && held_address == ADDRESS_CONTROL) begin
+        cfg_enable <= held_data[0];
       end
-      if (write_taken && request_address == ADDRESS_CONTROL && request_data[0] && !cfg_enable) begin
+      if (write_taken && held_address == ADDRESS_CONTROL && held_data[0] && !cfg_enable) begin
         cfg_start <= 1'b1;
       end else if (start_taken) begin
         cfg_start <= 1'b0;
@@ -163,13 +194,13 @@ module dpc_registers (
       cfg_gain         <= 4'd0;
       cfg_gain_inverse <= 4'd0;
     end else if (write_taken) begin
-      if (request_address == ADDRESS_CENTRE) begin
-        cfg_centre_x <= request_data[11:0];
-        cfg_centre_y <= request_data[27:16];
+      if (held_address == ADDRESS_CENTRE) begin
+        cfg_centre_x <= held_data[11:0];
+        cfg_centre_y <= held_data[27:16];
       end
-      if (request_address == ADDRESS_GAIN) begin
-        cfg_gain         <= request_data[3:0];
-        cfg_gain_inverse <= request_data[7:4];
+      if (held_address == ADDRESS_GAIN) begin
+        cfg_gain         <= held_data[3:0];
+        cfg_gain_inverse <= held_data[7:4];
       end
     end
   end
@@ -180,7 +211,7 @@ module dpc_registers (
       write_refused <= 1'b0;
     end else if (refused) begin
       write_refused <= 1'b1;
-    end else if (write_taken && request_address == ADDRESS_STATUS && request_data[8]) begin
+    end else if (write_taken && held_address == ADDRESS_STATUS && held_data[8]) begin
       write_refused <= 1'b0;
     end
   end
@@ -193,8 +224,8 @@ module dpc_registers (
       mask_write <= 1'b0;
     end else begin
       mask_write <= mask_data_write & mask_writable & (mask_part == 2'd3);
-      if (write_taken && request_address == ADDRESS_MASK_ADDR) begin
-        mask_index <= request_data[9:0];
+      if (write_taken && held_address == ADDRESS_MASK_ADDR) begin
+        mask_index <= held_data[9:0];
         mask_part  <= 2'd0;
       end else if (mask_data_write && mask_writable) begin
         mask_part <= mask_part + 2'd1;
@@ -217,7 +248,7 @@ module dpc_registers (
     logic [31:0] part_word;
 
     always_ff @(posedge mask_part_clk[part]) begin
-      part_word <= request_data;
+      part_word <= held_data;
     end
 
     assign mask_word[32*part +: 32] = part_word;
@@ -230,8 +261,8 @@ module dpc_registers (
       filter_write   <= 1'b0;
     end else begin
       filter_write <= filter_data_write & filter_writable;
-      if (write_taken && request_address == ADDRESS_FILTER_ADDR) begin
-        filter_address <= request_data[7:0];
+      if (write_taken && held_address == ADDRESS_FILTER_ADDR) begin
+        filter_address <= held_data[7:0];
       end else if (filter_write) begin
         filter_address <= filter_address + 8'd1;
       end
@@ -246,7 +277,7 @@ module dpc_registers (
   );
 
   always_ff @(posedge filter_clk) begin
-    filter_word <= request_data;
+    filter_word <= held_data;
   end
 
   // counters

@@ -1,5 +1,7 @@
 module moment_path_tb;
 
+  localparam int LATENCY = 29;
+
   typedef struct {
     longint      cycle;
     logic [15:0] cx;
@@ -118,7 +120,7 @@ module moment_path_tb;
         value[axis] = centroid[15:0];
       end
     end
-    result.cycle = close_cycle + 24;
+    result.cycle = close_cycle + LATENCY - 1;
     result.cx    = value[0];
     result.cy    = value[1];
     result.sum   = (ref_sum > 64'hffff_ffff) ? 32'hffff_ffff : ref_sum[31:0];
@@ -253,7 +255,7 @@ module moment_path_tb;
       arriving.start = rec_start;
       if (queue_model.size() - int'(leave) < 2) begin
         if (queue_model.size() - int'(leave) == 0) begin
-          waiting_close = cycle - 24;
+          waiting_close = cycle - (LATENCY - 1);
           waiting_data  = {arriving.cx, arriving.cy, arriving.sum};
         end
         queue_model.push_back(arriving);
@@ -523,7 +525,7 @@ module moment_path_tb;
     $display("records checked %0d, delivered %0d, dropped %0d, start records %0d, latency %0d to %0d",
              records_checked, records_delivered, drops_seen, starts_seen, latency_min, latency_max);
     $display("records with zero sum %0d, clamped %0d, length error %0d", flag_counts[0], flag_counts[1], flag_counts[2]);
-    if (errors != 0 || latency_min != 25 || latency_max != 25 || records_checked < 100 || starts_seen != 4 || drops_seen == 0
+    if (errors != 0 || latency_min != LATENCY || latency_max != LATENCY || records_checked < 100 || starts_seen != 4 || drops_seen == 0
         || flag_counts[0] == 0 || flag_counts[1] == 0 || flag_counts[2] == 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
