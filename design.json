@@ -64,8 +64,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
