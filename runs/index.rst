@@ -1,0 +1,114 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something.
+Slack is at SS with 5% OCV and 30 ps uncertainty (setup) and 8 ps (hold), with
+placement parasitics and ideal clocks unless noted. Area is the standard-cell area
+after the stage. Records of the runs follow the table.
+
+=====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
+Run    Design state                         Stage reached  WNS (ps)  TNS (ps)     Hold SS/FF   Overflow  DRC    Area (um2)
+=====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
+S1     two butterfly units, first RTL       synthesis      n/a       n/a          n/a          n/a       n/a    12,229
+P2     two units, first RTL                 detailed       -1,253    -81,776      not run      not run   n/a    not kept
+                                            placement
+P3     one unit, first RTL                  detailed       -32.5     -76.4        +11.3/-12.4  not run   n/a    not kept
+                                            placement
+P4     one unit, re-pipelined RTL           detailed       -13.7     -69.5        +11.2/-12.4  not run   n/a    9,796
+                                            placement                                                           (synth)
+B2     re-pipelined RTL                     bench,         n/a       n/a          n/a          n/a       n/a    n/a
+                                            coverage,
+                                            mutants
+=====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
+
+S1: first full synthesis
+------------------------
+
+The first synthesis of the complete RTL, with two butterfly units, gave 96,856 cells
+and 12,229 um2 of standard cells, against the plan's 45,000 cells and 5,900 um2. The
+integrator alone, synthesized flat, took 40,221 cells with two units and 34,366 with
+one, mainly because the line store's selects map to AND-OR trees (ASAP7 has no
+multiplexer cell) and the filter multiply was not in the plan's budget. One butterfly
+unit comes nearest to the planned placed size, and its tile took 10,929 cycles in
+the integrator's unit test, inside the 12,000-cycle goal, so ``BUTTERFLY_UNITS`` was
+set to 1.
+
+P2: first placement
+-------------------
+
+Global placement of the first RTL (two units) ended at -381 ps before repair:
+
+.. code-block:: text
+
+   -381.5    35 u_moment_path.u_centroid.u_divider_y
+   -379.4    31 u_moment_path.centred_x
+   -311.9   261 u_moment_path.g_lane
+   -270.6    64 u_integrator.u_filter.u_multiply
+   -258.7   150 u_integrator.g_unit
+
+The columns are the worst slack, the number of failing endpoints and the register
+group. Repair at detailed placement did not recover them (-1,253 ps at the end). The
+causes were in the RTL: the centre correction and the divider steps each held a wide
+multiply or a chain of subtracts in one stage, the adder trees summed eight operands
+in a stage, one select flop drove all 128 weight bits of the lanes, the complex
+multiplies took two stages, and the tile swap select drove about 4,100 loads.
+
+Fix: the moment path was re-pipelined from 25 to 29 cycles (three tree stages, five
+centre-correction steps, a divider set-up register stage, duplicated select flops),
+the integrator's multiplies take three stages with the filter's rounding split, and
+its swap and fill selects are duplicated per word group. Unplaced worst slack of the
+integrator went from +64 to +215 ps, and of the moment path from -506 to -159 ps.
+
+P3: placement with one unit
+---------------------------
+
+With one butterfly unit the worst path was a crossing: the ring request's address,
+held stable in the ring_clk domain, was decoded on the way to the mask address
+register and missed its 1 ns bound by 32.5 ps.
+
+.. code-block:: text
+
+   Startpoint: request_address[7]$_DFF_P_ (clocked by ring_clk)
+   Endpoint: mask_index[9]$_SDFFE_PN0P_ (clocked by core_clk)
+   794.7   data arrival time
+   -32.5   slack (VIOLATED)
+
+Fix: the register block copies the request into core_clk flops when the synchronized
+toggle arrives and decodes it a cycle later, so the crossing ends on flops.
+
+P4: placement of the re-pipelined RTL
+-------------------------------------
+
+72,067 synthesized cells, 73,964 placed standard cells, 4,437 taps and nine macros in
+a core of 222.48 x 149.04 um (die 226.80 x 153.36 um). Starting utilization 56.0%,
+60.3% after placement. Setup -13.7 ps (TNS -69.5 ps) at SS, all in the moment path
+and the filter multiply; hold before the tree +11.2 ps at SS and -12.4 ps at FF. SLVT
+10.1% of cells. Cloning split 383 registers into 495 copies, and no core_clk register
+but the reset synchronizers drives more than 32 sinks. Seven core_clk chains of 1,753
+flops and one ring_clk chain of 291. Stage times: synthesis 159 s, floorplan 9 s,
+power grid 55 s, global placement 211 s, cloning 53 s, scan 26 s, detailed placement
+128 s (8 threads). The early sign-off run on this database passes lock, placement,
+constrained, exceptions and sdc.
+
+Not run: clock tree, routing, IR drop, DRC and LVS.
+
+Synthesis note: Yosys's ABC run uses the platform's speed script, which has no delay
+target, so ABC relaxes every path to the longest one it maps. A delay target was seen
+to improve the moment path by about 120 ps in a trial on that unit alone; it has not
+been taken into the flow.
+
+B2: bench, coverage and mutants
+-------------------------------
+
+On the re-pipelined RTL, all eleven bench runs pass (moment latency 29 on every
+record, tile time 10,994 cycles measured from the tile's last moment record to its
+last phase record). Coverage passes its 90% bars. Mutants pass both bars, with five
+survivors that still need better tests:
+
+.. code-block:: text
+
+   survivor 16 (all): rtl/dpc_centroid.sv:58: sum[33] stuck at 0
+   survivor 17 (all): rtl/dpc_phase_queue.sv:22: 'pop & ~tail_valid' stuck at 0
+   survivor 95 (control): rtl/dpc_registers.sv:231: mask part count condition stuck at 0
+   survivor 98 (control): rtl/dpc_line_store.sv:76: write select stuck at 1
+   survivor 109 (control): rtl/dpc_pass_sequencer.sv:117: step_busy stuck at 1
