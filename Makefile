@@ -156,7 +156,7 @@ checks: $(BUILD)/7_dplace.odb
 # ci
 # the flow through detailed placement, because the halo and chain checks
 # need a legal placement, then the project's checks and early sign-off
-ci-flow: checks early
+ci-flow: checks early scan-sim
 
 ci: ci-function model-test reset-x ci-flow
 
@@ -177,3 +177,4 @@ FORCE:
 clean:
 	rm -rf $(BUILD)
 -include flow/backend.mk
+include flow/checks.mk

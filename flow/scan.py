@@ -172,6 +172,10 @@ for number, chain in enumerate(chains):
         tie_input.connect(link)
     else:
         scan_out.disconnect()
+        # the tie net keeps its other loads under a name of its own, or the
+        # written netlist would drive the port bit twice
+        if out_net is not None and out_net.getITerms():
+            out_net.rename(f"scan_out_{number}_tie")
         pin_x, pin_y = netlist.location(design, scan_out)
         buffered = port_buffer(link, f"scan_out_{number}_port_buffer", pin_x, pin_y + 1.0)
         scan_out.connect(buffered)

@@ -2,10 +2,13 @@ include = "signoff/varde_dpc.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/varde_dpc/final"
+
 [files]
 synth = "build/varde_dpc/1_synth.v"
-odb = "build/varde_dpc/final.odb"
-gds = "build/varde_dpc/final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -110,3 +113,38 @@ driver = "BUFx2_ASAP7_75t_L"
 [[timing.port]]
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_L"
+
+# ring channels: each toggle passes a two-flop synchronizer, and the data
+# beside it is held stable until the toggle has been seen
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_toggle", "response_toggle"]
+reason = "request and response toggles of the ring channels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_address", "request_data"]
+to = ["u_registers.held_write", "u_registers.held_address", "u_registers.held_data"]
+reason = "request held by the ring node until answered; taken on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_error"]
+to = ["u_ring_node.g_slot[*].data", "u_ring_node.g_slot[*].error"]
+reason = "answer held by the register block; taken on the synchronized response toggle"
+
+# resets are asynchronous at the pins and each passes a two-flop
+# synchronizer in both domains
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset_ring.stage1"]
+modes = ["func"]
+reason = "core reset pin, synchronized into core_clk and into ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset_core.stage1"]
+modes = ["func"]
+reason = "ring reset pin, synchronized into ring_clk and into core_clk"
