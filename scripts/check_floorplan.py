@@ -186,6 +186,8 @@ if any(later[1] <= earlier[1] for earlier, later in zip(lane_order, lane_order[1
 # every layer setting of the flow must stop at M7
 settings = 0
 for path in glob.glob(os.path.join(os.path.dirname(__file__), "..", "flow", "*")):
+    if not os.path.isfile(path):
+        continue
     with open(path, errors="replace") as handle:
         for line in handle:
             for top in re.findall(r"-(?:signal|clock)\s+M\d+-M(\d+)", line):
