@@ -298,8 +298,8 @@ The coefficient is c = -(sy hy + i sx hx), so cI = -sy hy and cQ = -sx hx (exact
 The forward transform halves ten times, so a smooth phase object leaves little signal
 in the spectrum. G restores part of that scale before the inverse transform, and G2
 restores the rest between the inverse column and row passes, because one gain alone
-saturates the filtered spectrum before the scale is back (with one centroid shift of
-one pixel, G alone gives at most about 64 counts of phase, G = G2 = 5 gives 1,304).
+saturates the filtered spectrum before the scale is back. The accuracy figures are in
+the section on phase accuracy.
 
 Phase record
 ~~~~~~~~~~~~
@@ -320,7 +320,10 @@ is full, so no phase record is lost.
 
 The tile time is counted from the swap that starts processing to the cycle in which the
 tile's last phase record leaves, with ``phase_ready`` high throughout. Its goal is
-12,000 cycles. A tile's acquisition takes at least 1,024 x 1,024 cycles.
+12,000 cycles. A tile's acquisition takes at least 1,024 x 1,024 cycles. The testbench
+measures it from outside, from the cycle in which the tile's last moment record is on
+``mom_valid`` to the cycle in which its last phase record is taken, which adds the few
+cycles between that record and the swap.
 
 Control ring
 ------------
@@ -438,3 +441,172 @@ Every flop is scanned, in eight chains stitched by location after placement. Cha
 to 6 hold the core_clk flops and chain 7 the ring_clk flops. The SRAM chip enables are
 forced low while ``scan_en`` is high. Clock gates are ICG cells whose test enable is
 ``scan_en``.
+
+Size
+----
+
+The plan's estimate of 45,500 synthesized cells was set before the RTL existed. The
+first full synthesis measured twice that, and the sizing parameter was set from the
+measured figures:
+
+=====================================  ==========  ==========  ==========
+Unit, synthesized alone                Plan        1 unit      2 units
+=====================================  ==========  ==========  ==========
+integrator (line store, butterflies,   23,000      34,366      40,221
+filter, control)
+moment path, with the synthesis        20,500      32,492      32,492
+recipe of the flow
+whole block                            45,500      72,067      96,856
+=====================================  ==========  ==========  ==========
+
+The integrator's line store takes about 17,000 cells against the plan's 10,000,
+because ASAP7 has no multiplexer cell and every 2:1 select maps to an AND-OR pair, and
+the filter multiply (about 5,300 cells) was not in the plan's table. One butterfly unit
+comes nearest to the planned 51,000 placed cells, and its tile takes 10,994 cycles
+against the goal of 12,000 (in the integrator's unit test two units take 5,877 and three
+5,249), so
+``BUTTERFLY_UNITS`` is 1. The whole-block figure for two units comes from the first
+synthesis of the unpipelined RTL, the others from the RTL as it stands.
+
+Floorplan
+---------
+
+The core is sized from the synthesized standard-cell area and the macros' LEF area at a
+starting utilization of 56%, with a 3:2 aspect ratio:
+
+=========================  ====================
+Item                       Value
+=========================  ====================
+standard cells             9,796 um2
+macros (LEF outlines)      8,778 um2
+core                       222.48 x 149.04 um
+die                        226.80 x 153.36 um
+starting utilization       56.0%
+=========================  ====================
+
+The four mask banks stand along the north edge of the west half as two mirrored pairs.
+Each pair faces a shared channel of 12 um that holds both banks' output registers, so
+the read data is registered beside the banks before it fans out to the lanes. The four
+tile banks stand along the south edge of the east half as two mirrored pairs around
+channels of 9 um, below the butterfly unit and line store that read them. The filter
+bank sits at the north-east corner. The corridor between the two macro rows is 46.7 um,
+so the west and east logic regions join. The lanes fill the south-west in lane order
+from south to north, with the pixel pins beside them in the same order. The moment and
+phase queues sit at the east edge beside their pins.
+
+==========  ==================================================================
+Edge        Pins
+==========  ==================================================================
+west        ``pix_*``, pixel lane k in order from south to north
+east        ``mom_*``, ``phase_*``
+north       ``ring_clk``, ``ring_in_*``, ``ring_out_*``
+south       ``core_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``,
+            ``scan_in``, ``scan_out``
+==========  ==================================================================
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps over
+the core and the macros, which reach the macros' M4 supply pins, and M8 and M9
+straps. The M9 straps are the block's supply pins.
+
+Clocking and timing budgets
+---------------------------
+
+Each clock has one tree from its pin. Clock gates sit at the heads of the gated
+groups (lanes, trees, bank output registers, dividers, line store), with ``scan_en``
+as their test enable. Setup is met at SS (0.63 V, 100 C) with a 5% derate on cells
+and nets, 10% on the typical-only SRAM views, and 30 ps of uncertainty; hold at SS and
+FF with 8 ps. A core_clk stage therefore has about 790 ps (RVT flops) to 820 ps (LVT
+flops) for logic and wire. The SRAMs' clock-to-output of 240 ps with their derate is
+spent in the register beside each bank, and every SRAM input is driven from a register
+through at most one multiplexer. The SRAMs need 50 ps of hold on every input, so their
+clock pins are taken from the register tree early enough to give at least 45 ps of
+advance at FF.
+
+===========================  ==============  ==========================================
+Interface                    Budget outside  Reference
+===========================  ==============  ==========================================
+pixel input                  400 ps          mean clock arrival at the block's registers
+moment and phase outputs     550 ps          same
+ready inputs                 550 ps          same
+ring input and output        4.5 ns          mean ring_clk arrival
+crossings and reset pins     1.0 ns          bounded delay, no hold check
+===========================  ==============  ==========================================
+
+Every data input is captured in a register with no logic ahead of it, and every output
+is driven from a register. The ready inputs drive their queues' read pointers and
+output register loads directly, so the queues sit beside their pins.
+
+Scan
+----
+
+Every flop is a scan flop. The chains are stitched by location after global
+placement: seven core_clk chains of 1,753 flops and one ring_clk chain of 291 flops
+in the current placement. No chain ends on a synchronizer's first stage. ASAP7's scan
+flop has only an inverted output, so each chain's output is inverted.
+
+Test cases
+----------
+
+Each case in ``tests/cases`` is written by the case generator and its expected
+outputs by the reference model (``make -C model cases``). A case NAME has four files.
+
+``NAME.cfg`` lists the set-up applied through the ring before the pixel stream, one
+item a line. ``write AA DDDDDDDD`` writes register AA with data DDDDDDDD (hex).
+``mask FILE`` loads ``FILE.mask`` with ``MASK_ADDR = 0`` and 4096 ``MASK_DATA`` writes,
+part 0 first. ``filter FILE`` loads ``FILE.filter`` with ``FILTER_ADDR = 0`` and 256
+``FILTER_DATA`` writes. Lines starting with ``#`` are comments. A ``.mask`` file holds
+1024 lines of 32 hex digits (mask word i on line i, most significant digit first) and a
+``.filter`` file 256 lines of 8 hex digits.
+
+``NAME.pat`` holds the pixel stream, one burst a line, as decimal fields:
+
+====  =========  ==============================================================
+Pos   Field      Meaning
+====  =========  ==============================================================
+1     gap        idle cycles before the burst
+2     words      valid words driven back to back
+3     end_at     index j of the word with ``pix_pattern_end``, or -1 for none
+4     row_ok     1: ``pix_row_end`` on every word with j mod 8 = 7, 0: on none
+5, 6  ux, uy     disc centre in 1/16 pixel
+7     radius     disc radius in pixels
+8     level      count inside the disc
+9     noise      mask applied to the noise value
+10    seed       noise seed
+====  =========  ==============================================================
+
+Pixel k of burst word j lies at x = 16 (j mod 8) + k and y = (j div 8) mod 128. With
+dx = 16x - ux and dy = 16y - uy, it is inside when ``dx^2 + dy^2 <= (16 radius)^2``, and its
+count is ``min(4095, (inside ? level : 0) + (mix32(seed ^ (16j + k)) & noise))``.
+``mix32`` works on unsigned 32-bit values: ``a ^= a >> 16``, ``a *= 0x7feb352d``,
+``a ^= a >> 15``, ``a *= 0x846ca68b``, ``a ^= a >> 16``. The design closes patterns by its own rules, not at
+burst boundaries.
+
+``NAME.mom`` holds the moment records in order as ``CCCC YYYY SSSSSSSS F`` (hex Cx,
+Cy, saturated S and ``mom_flags``), and ``NAME.phase`` holds the phase records in order
+as 8 hex digits of ``phase_data``.
+
+The model processes each tile as soon as it is complete and models neither overrun
+nor moment queue drops. Every case therefore leaves at least 12,000 cycles between
+tile completions, and its outputs hold only while ``mom_ready`` keeps the moment
+queue from filling.
+
+Phase accuracy
+--------------
+
+The workload tile follows a smooth phase object with centroid shifts of up to about
+1.6 pixels. Its phase is compared with an ideal floating-point integration of the same
+centroids, which uses the exact filter and the same scale (``make -C model accuracy``):
+
+===  ===  ============  ==========================  ===========
+G    G2   Phase range   RMS error (% of range)      Saturation
+===  ===  ============  ==========================  ===========
+5    0    157           0.29                        none
+6    0    315           1.32                        yes
+5    5    5,034         0.16                        none
+5    6    10,069        5.95                        yes
+===  ===  ============  ==========================  ===========
+
+G alone saturates the filtered spectrum above 5, where the phase keeps only about 157
+counts of range. The workload therefore uses G = 5 and G2 = 5, the largest gains that
+do not saturate. The reference's error includes the Q4.12 quantization of the filter
+table.
