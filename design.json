@@ -50,7 +50,8 @@
       "+test=tables",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=ring"
+      "+test=ring",
+      "+test=edges"
     ]
   },
   "spec": "doc/plan.rst",

@@ -180,6 +180,10 @@ module varde_dpc_tb;
   longint first_tile_cycles = -1;
   longint phase_records_taken = 0;
 
+  // with exact_tiles a tile is being processed up to and including the cycle in which its
+  // last phase record leaves; otherwise the bench keeps clear of that edge
+  bit exact_tiles = 1'b0;
+
   // expected vectors from the model
   moment_t file_moments [$];
   logic [31:0] file_phases [$];
@@ -523,11 +527,11 @@ module varde_dpc_tb;
     tile_points++;
     if (tile_points == 1024) begin
       tile_points = 0;
-      if (phase_queue.size() > 0) begin
-        if (phase_queue.size() < MARGIN) fail("bench: tile filled as the previous tile finished, outcome not defined");
+      if (phase_queue.size() > 0 || (exact_tiles && phase_done_cycle == cycle - 1)) begin
+        if (!exact_tiles && phase_queue.size() < MARGIN) fail("bench: tile filled as the previous tile finished, outcome not defined");
         overruns_expected++;
       end else begin
-        if (tiles_processed > 0 && cycle - phase_done_cycle < MARGIN) begin
+        if (!exact_tiles && tiles_processed > 0 && cycle - phase_done_cycle < MARGIN) begin
           fail("bench: tile filled as the previous tile finished, outcome not defined");
         end
         process_tile(tile_sequence);
@@ -2112,6 +2116,97 @@ module varde_dpc_tb;
     check_counters();
   endtask
 
+  // an S of 2^33 to 2^33 + 2^32 - 1 has bit 33 set and bit 32 clear, and still saturates
+  task automatic saturate_sum();
+    burst(2, 1024, 1023, 1'b1, 1024, 1024, 200, 2560, 0, 32'd0);
+    stream_pattern++;
+    stream_stop();
+    if (pattern_sum < (longint'(1) <<< 33) || pattern_sum >= (longint'(3) <<< 32)) begin
+      fail($sformatf("bench: S %0d does not have bit 33 set and bit 32 clear", pattern_sum));
+    end
+    wait_moments_out();
+  endtask
+
+  // the tile's last phase record is held on phase_valid, and the next tile's last pattern is a
+  // single word timed so that the tile completes 'after' cycles after the record leaves.
+  task automatic complete_at_last_record(input int after);
+    for (int i = 0; i < 60000 && phase_queue.size() != 1; i++) @(negedge core_clk);
+    if (phase_queue.size() != 1) begin
+      fail($sformatf("%0d phase records outstanding, the tile edge cannot be set up", phase_queue.size()));
+      return;
+    end
+    phase_ready = 1'b0;
+    wait_core(16);
+    if (!seen_phase_valid || phase_queue.size() != 1) fail("bench: last phase record not held on the output");
+    drive_word(case_word(0, 1024, 1024, 20, 1000, 0, 32'd0), 1'b0, 1'b1);
+    stream_pattern++;
+    @(negedge core_clk);
+    pix_valid = 1'b0;
+    pix_pattern_end = 1'b0;
+    repeat (moment_latency - 2 - after) @(negedge core_clk);
+    phase_ready = 1'b1;
+  endtask
+
+  // tile B completes in the cycle after A's last phase record leaves and is processed,
+  // tile C completes in the cycle in which B's last record leaves and is dropped
+  task automatic tile_edge();
+    int processed_before;
+    longint overruns_before;
+    processed_before = tiles_processed;
+    overruns_before = overruns_expected;
+    exact_tiles = 1'b1;
+    reg_write(REG_CONTROL, 32'h0);
+    reg_write(REG_CONTROL, 32'h1);
+    fill_patterns(2047, 1, 1, 0);
+    stream_stop();
+    complete_at_last_record(1);
+    fill_patterns(1023, 1, 1, 0);
+    stream_stop();
+    complete_at_last_record(0);
+    stream_stop();
+    wait_moments_out();
+    wait_phases_out();
+    exact_tiles = 1'b0;
+    if (tiles_processed - processed_before != 2 || overruns_expected - overruns_before != 1) begin
+      fail($sformatf("bench: %0d tiles processed and %0d dropped at the edge, expected 2 and 1",
+                     tiles_processed - processed_before, overruns_expected - overruns_before));
+    end
+    check_counters();
+  endtask
+
+  // a core reset that cuts a butterfly pass short leaves the units' last positions behind.
+  // This offset places the reset while the pair holding position 19 is written back, and the
+  // next tile must come out as if the engine had started clean.
+  localparam int PASS_RESET_CYCLES = 108;
+
+  task automatic reset_in_pass();
+    fill_patterns(1024, 16, 16, 0);
+    stream_stop();
+    wait_core(PASS_RESET_CYCLES);
+    if (phase_queue.size() == 0) fail("bench: no tile being processed when the core reset falls");
+    core_reset_pulse(8.0 * ring_period);
+    wait_core(10);
+    configure_scan(32'h55, 1024, 1024);
+    fill_patterns(1024, 16, 16, 0);
+    stream_stop();
+    wait_moments_out();
+    wait_phases_out();
+    check_counters();
+  endtask
+
+  // limits that the other runs do not reach: S just past 2^33, the tile edge, a reset inside a pass
+  task automatic test_edges();
+    watchdog_ns = 0.5e6 * core_period;
+    set_ring_fast();
+    start_up();
+    load_mask_file("uniform");
+    load_filter_file("gradient");
+    configure_scan(32'h55, 1024, 1024);
+    saturate_sum();
+    tile_edge();
+    reset_in_pass();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2134,6 +2229,7 @@ module varde_dpc_tb;
       "tables": test_tables();
       "resets": test_resets();
       "ring": test_ring();
+      "edges": test_edges();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
