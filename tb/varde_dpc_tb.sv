@@ -110,8 +110,8 @@ module varde_dpc_tb;
 
   // core side of the checker
   longint core_cycle = 0;
-  bit core_sync1 = 1'b0;
-  bit core_sync2 = 1'b0;
+  bit core_sync1 = 1'b1;
+  bit core_sync2 = 1'b1;
   bit core_known = 1'b0;
   bit core_reset_edge_last = 1'b0;
   int core_reset_edges = 0;
@@ -193,8 +193,8 @@ module varde_dpc_tb;
 
   // ring side of the checker
   longint ring_cycle = 0;
-  bit ring_sync1 = 1'b0;
-  bit ring_sync2 = 1'b0;
+  bit ring_sync1 = 1'b1;
+  bit ring_sync2 = 1'b1;
   bit ring_known = 1'b0;
   int ring_reset_edges = 0;
   bit seen_ring_valid = 1'b0;
