@@ -162,7 +162,7 @@ divided.
 The moment latency L is the number of cycles from the cycle in which a pattern's last
 word is on the pins to the cycle in which its record is on ``mom_valid`` and
 ``mom_data``, with the output queue empty. L is the same for every pattern, at most 32.
-The pipeline below gives L = 29.
+The pipeline below gives L = 30.
 
 Records enter a two-entry output queue whose head drives ``mom_valid``, ``mom_data`` and
 ``mom_flags`` from registers. A record leaves in each cycle with ``mom_valid`` and
@@ -178,17 +178,18 @@ Pipeline
 Stage                                                  Cycles  Total
 =====================================================  ======  =====
 input register                                         1       1
-mask address register, bank read, bank register, mux   3       4
-lane multiply, 12 x 8 bits                             2       6
-adder trees for M and K, groups of 4, pairs, word      3       9
-row accumulate                                         1       10
-y times row M, pattern accumulate                      2       12
-centre correction, load and three nibble steps         5       17
-divider set-up (numerators, divisor multiples)         1       18
-divider load                                           1       19
-divide, 16 quotient bits at 2 a cycle                  8       27
-round, sign, saturate                                  1       28
-output register                                        1       29
+mask address register, bank read, bank register       3       4
+bank select multiplexer, lane register                 1       5
+lane multiply, 12 x 8 bits                             2       7
+adder trees for M and K, groups of 4, pairs, word      3       10
+row accumulate                                         1       11
+y times row M, pattern accumulate                      2       13
+centre correction, load and three nibble steps         5       18
+divider set-up (numerators, divisor multiples)         1       19
+divider load                                           1       20
+divide, 16 quotient bits at 2 a cycle                  8       28
+round, sign, saturate                                  1       29
+output register                                        1       30
 =====================================================  ======  =====
 
 The centre correction multiplies S by one 4-bit digit of the centre in each of

@@ -4,18 +4,29 @@ module dpc_lane (
   input  logic        valid,
   input  logic [11:0] pixel,
   input  logic [7:0]  weight,
+  input  logic        operand_valid,
   input  logic        partial_valid,
   output logic [19:0] product
 );
 
+  logic [11:0] operand_pixel;
+  logic [7:0]  operand_weight;
   logic [15:0] partial_low;
   logic [15:0] partial_high;
+  logic        operand_clk;
   logic        partial_clk;
   logic        product_clk;
 
-  dpc_clock_gate u_partial_gate (
+  dpc_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  dpc_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
@@ -27,10 +38,17 @@ module dpc_lane (
     .gated_clk   (product_clk)
   );
 
+  // operands are registered beside the lane, because the weight wire from
+  // the bank channel crosses the die and needs a stage to itself
+  always_ff @(posedge operand_clk) begin
+    operand_pixel  <= pixel;
+    operand_weight <= weight;
+  end
+
   // weight nibbles
   always_ff @(posedge partial_clk) begin
-    partial_low  <= pixel * weight[3:0];
-    partial_high <= pixel * weight[7:4];
+    partial_low  <= operand_pixel * operand_weight[3:0];
+    partial_high <= operand_pixel * operand_weight[7:4];
   end
 
   always_ff @(posedge product_clk) begin

@@ -64,16 +64,16 @@ module dpc_moment_path (
   logic [31:0]              record_sum;
   logic [2:0]               record_flags;
 
-  // word control, stages 2 to 10
-  logic [10:2]              stage_valid;
-  logic [9:0]               stage_index [10:2];
-  logic [10:2]              stage_close;
+  // word control, stages 2 to 11
+  logic [11:2]              stage_valid;
+  logic [9:0]               stage_index [11:2];
+  logic [11:2]              stage_close;
   logic                     add_valid;
   logic                     add_first [3];
   logic [2:0]               row_column [3];
   logic                     add_close;
   logic                     pattern_done;
-  logic [11:1]              closing;
+  logic [12:1]              closing;
   logic [CONTEXT_WIDTH-1:0] pattern_context;
 
   dpc_pixel_input u_pixel_input (
@@ -108,7 +108,7 @@ module dpc_moment_path (
       add_valid    <= 1'b0;
       pattern_done <= 1'b0;
     end else begin
-      stage_valid  <= {stage_valid[9:2], word_valid};
+      stage_valid  <= {stage_valid[10:2], word_valid};
       add_valid    <= row_done;
       pattern_done <= add_valid & add_close;
     end
@@ -117,31 +117,31 @@ module dpc_moment_path (
   always_ff @(posedge clk) begin
     stage_index[2] <= word_index;
     stage_close[2] <= word_close;
-    for (int stage = 3; stage <= 10; stage++) begin
+    for (int stage = 3; stage <= 11; stage++) begin
       stage_index[stage] <= stage_index[stage-1];
       stage_close[stage] <= stage_close[stage-1];
     end
-    add_close <= stage_close[10];
+    add_close <= stage_close[11];
   end
 
   // copies for the wide accumulators, kept apart through synthesis
   for (genvar copy = 0; copy < 3; copy++) begin : g_copy
     (* keep *) always_ff @(posedge clk) begin
-      row_column[copy] <= stage_index[8][2:0];
-      add_first[copy]  <= (stage_index[10][9:3] == 7'd0);
+      row_column[copy] <= stage_index[9][2:0];
+      add_first[copy]  <= (stage_index[11][9:3] == 7'd0);
     end
   end
 
-  assign row_done = stage_valid[10] & ((stage_index[10][2:0] == 3'd7) | stage_close[10]);
+  assign row_done = stage_valid[11] & ((stage_index[11][2:0] == 3'd7) | stage_close[11]);
 
   // pattern context travels beside the sums
   assign closing[1] = word_valid & word_close;
-  for (genvar stage = 2; stage <= 10; stage++) begin : g_closing
+  for (genvar stage = 2; stage <= 11; stage++) begin : g_closing
     assign closing[stage] = stage_valid[stage] & stage_close[stage];
   end
-  assign closing[11] = add_valid & add_close;
+  assign closing[12] = add_valid & add_close;
 
-  for (genvar stage = 2; stage <= 12; stage++) begin : g_context
+  for (genvar stage = 2; stage <= 13; stage++) begin : g_context
     logic context_clk;
 
     dpc_clock_gate u_context_gate (
@@ -164,7 +164,7 @@ module dpc_moment_path (
     end
   end
 
-  assign pattern_context = g_context[12].data;
+  assign pattern_context = g_context[13].data;
 
   dpc_mask_fetch u_mask_fetch (
     .clk         (clk),
@@ -187,7 +187,8 @@ module dpc_moment_path (
       .valid         (stage_valid[4]),
       .pixel         (lane_pixels[12*lane +: 12]),
       .weight        (lane_weights[8*lane +: 8]),
-      .partial_valid (stage_valid[5]),
+      .operand_valid (stage_valid[5]),
+      .partial_valid (stage_valid[6]),
       .product       (products[20*lane +: 20])
     );
   end
@@ -195,10 +196,10 @@ module dpc_moment_path (
   dpc_adder_tree u_adder_tree (
     .clk         (clk),
     .scan_en     (scan_en),
-    .valid       (stage_valid[6]),
+    .valid       (stage_valid[7]),
     .products    (products),
-    .group_valid (stage_valid[7]),
-    .pair_valid  (stage_valid[8]),
+    .group_valid (stage_valid[8]),
+    .pair_valid  (stage_valid[9]),
     .word_sum    (word_sum),
     .word_moment (word_moment)
   );
@@ -206,7 +207,7 @@ module dpc_moment_path (
   dpc_row_accumulator u_row_accumulator (
     .clk            (clk),
     .scan_en        (scan_en),
-    .valid          (stage_valid[9]),
+    .valid          (stage_valid[10]),
     .column         (row_column),
     .word_sum       (word_sum),
     .word_moment    (word_moment),
@@ -219,7 +220,7 @@ module dpc_moment_path (
     .clk            (clk),
     .scan_en        (scan_en),
     .row_valid      (row_done),
-    .row            (stage_index[10][9:3]),
+    .row            (stage_index[11][9:3]),
     .row_sum        (row_sum),
     .row_moment     (row_moment),
     .row_column_sum (row_column_sum),
@@ -235,7 +236,7 @@ module dpc_moment_path (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .valid         (pattern_done),
-    .long_next     (closing[11] & ~g_context[11].data[26]),
+    .long_next     (closing[12] & ~g_context[12].data[26]),
     .sum           (sum),
     .moment_x      (moment_x),
     .moment_y      (moment_y),

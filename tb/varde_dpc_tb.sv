@@ -29,7 +29,7 @@ module varde_dpc_tb;
   // 17 cycles after the cycle in which it was on the input pins
   localparam int RING_DELAY = 17;
   localparam int MAX_LATENCY = 32;
-  localparam int PLAN_LATENCY = 29;
+  localparam int PLAN_LATENCY = 30;
   localparam int MARGIN = 64;
 
   typedef struct packed {

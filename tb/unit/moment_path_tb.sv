@@ -1,6 +1,6 @@
 module moment_path_tb;
 
-  localparam int LATENCY = 29;
+  localparam int LATENCY = 30;
 
   typedef struct {
     longint      cycle;
