@@ -72,13 +72,14 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument in
      - An SRAM clock advance of 50 ps at SS shrinks to about 30 ps at FF.
      - minor
      - At least 45 ps of advance at FF, or hold buffers on the SRAM inputs.
-     - SRAM input hold at FF after the clock tree (not yet run)
+     - SRAM clock advance at FF after the clock tree: 59 to 78 ps in the tree trial
+       of run C7 (runs/index.rst); SRAM input hold at sign-off not yet run
    * - R10
      - The stage budget left out clock OCV and the late derate; the divider's adder and
        quotient width were unstated.
      - minor
      - 790 to 820 ps per stage, parallel-prefix adders, 16 quotient bits.
-     - placed timing of the divider stages
+     - placed timing of the divider stages (run P4)
    * - R11
      - The registered word count makes the mask fetch three cycles, not two.
      - minor
