@@ -176,5 +176,5 @@ FORCE:
 
 clean:
 	rm -rf $(BUILD)
--include flow/backend.mk
+include flow/backend.mk
 include flow/checks.mk

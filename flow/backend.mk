@@ -1,0 +1,89 @@
+# global route
+# ROUTE_ADJUSTMENT is the share of each layer's tracks held back from
+# the global router, and ROUTE_SETUP_FLOOR_PS the worst SS setup slack
+# at which detailed routing is still started
+ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_ADJUSTMENT_M2 ?= 0.25
+ROUTE_SETUP_FLOOR_PS ?= -50
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_ITERATIONS
+
+# layout and views
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+VIEWS_DIR := $(BUILD)/views
+CLOCK_SKEW_LIMIT_PS ?= 60
+
+.PHONY: cts groute route finish gds views check-clock route-picture backend
+
+backend: gds views route-picture check-clock
+
+cts: $(BUILD)/8_cts.odb
+groute: $(BUILD)/9_grt.odb
+route: $(BUILD)/10_route.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# stamps
+$(BUILD)/stamps/cts: $(BUILD)/7_dplace.odb FORCE
+	@$(STAMP) $@ $(BUILD)/7_dplace.odb flow/cts.tcl $(FUNC_SDC)
+$(BUILD)/stamps/groute: $(BUILD)/8_cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/8_cts.odb flow/global_route.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_SETUP_FLOOR_PS)
+$(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/9_grt.odb flow/detail_route.tcl -- $(ROUTE_ITERATIONS)
+$(BUILD)/stamps/finish: $(BUILD)/10_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/10_route.odb flow/finish.tcl
+$(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.def flow/gds.py
+
+# stages
+$(BUILD)/8_cts.odb: $(BUILD)/stamps/cts
+	$(TIME) $(RUN_OPENROAD) flow/cts.tcl > $(LOG)/8_cts.log 2>&1 || (tail -20 $(LOG)/8_cts.log; false)
+	@grep -E "^(worst slack|tns)" $(LOG)/8_cts.log | tail -4
+
+$(BUILD)/9_grt.odb: $(BUILD)/stamps/groute
+	$(TIME) $(RUN_OPENROAD) flow/global_route.tcl > $(LOG)/9_grt.log 2>&1 || (tail -20 $(LOG)/9_grt.log; false)
+	@grep -E "^(worst slack|tns)" $(LOG)/9_grt.log | tail -4
+
+$(BUILD)/10_route.odb: $(BUILD)/stamps/route
+	$(TIME) $(RUN_OPENROAD) flow/detail_route.tcl > $(LOG)/10_route.log 2>&1 || (tail -20 $(LOG)/10_route.log; false)
+	@grep -E "DRT-0199|violations" $(LOG)/10_route.log | tail -2
+
+# final.def and final.v are written beside final.odb
+$(BUILD)/final.odb: $(BUILD)/stamps/finish
+	$(TIME) $(RUN_OPENROAD) flow/finish.tcl > $(LOG)/finish.log 2>&1 || (tail -20 $(LOG)/finish.log; false)
+
+$(BUILD)/final.gds: $(BUILD)/stamps/gds
+	$(TIME) $(PYTHON) flow/gds.py $(BUILD)/final.def $@ > $(LOG)/gds.log 2>&1 || (tail -20 $(LOG)/gds.log; false)
+
+# views
+# each corner has a session of its own, because a session with both
+# loaded gives the fast view the slow clock-to-output
+VIEWS := $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).sdc \
+  $(foreach corner,SS FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).spef)
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).lef: $(BUILD)/final.odb flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	FLOW_VIEW=lef $(RUN_OPENROAD) flow/views.tcl > $(LOG)/views_lef.log 2>&1 || (tail -20 $(LOG)/views_lef.log; false)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb flow/views.tcl $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	FLOW_VIEW=corner FLOW_CORNER=$* $(RUN_OPENROAD) flow/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -20 $(LOG)/views_$*.log; false)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(BUILD)/final.odb
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD)/final.v $@
+
+# clock check
+check-clock: $(BUILD)/8_cts.odb
+	$(CHECK) scripts/check_clock.py --max-skew-ps $(CLOCK_SKEW_LIMIT_PS) $(BUILD)/8_cts.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
+
+# picture of the routed layout
+route-picture: $(BUILD)/reports/route.png
+
+$(BUILD)/reports/route.png: $(BUILD)/final.gds flow/route_picture.py
+	$(PYTHON) flow/route_picture.py $(BUILD)/final.gds $@

@@ -1,0 +1,27 @@
+read_db $::env(BUILD_DIR)/10_route.odb
+
+# supplies
+# every fill, tap and repair cell must sit on the grid's nets
+global_connect
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "$floating supply pins are unconnected"
+}
+
+# checks
+check_placement -verbose
+if {![design_is_routed -verbose]} {
+  error "the design has unrouted nets"
+}
+
+write_db $::env(BUILD_DIR)/final.odb
+write_def $::env(BUILD_DIR)/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(BUILD_DIR)/final.v

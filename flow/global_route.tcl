@@ -1,0 +1,62 @@
+read_db $::env(BUILD_DIR)/8_cts.odb
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(SET_RC_TCL)
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# layers
+# M1 carries the rails and the cell pins and is reached by vias only,
+# and M8 and M9 carry the supply straps
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+
+# route
+set reports $::env(BUILD_DIR)/reports
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+
+# timing
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# repair
+# cells moved by repair are rerouted incrementally, so that the guides
+# stay whole for the detailed router
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/grt_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $reports/grt_hold.txt
+report_clock_skew -digits 1
+report_design_area
+
+# gate
+# detailed routing takes most of the run, so it is not started on a
+# design that misses setup at SS by more than the floor
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst < $::env(ROUTE_SETUP_FLOOR_PS)} {
+  error "setup slack [format %.1f $worst] ps after global route is below $::env(ROUTE_SETUP_FLOOR_PS) ps"
+}
+
+write_db $::env(BUILD_DIR)/9_grt.odb
