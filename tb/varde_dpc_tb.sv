@@ -2175,14 +2175,15 @@ module varde_dpc_tb;
   endtask
 
   // a core reset that cuts a butterfly pass short leaves the units' last positions behind.
-  // This offset places the reset while the pair holding position 19 is written back, and the
-  // next tile must come out as if the engine had started clean.
-  localparam int PASS_RESET_CYCLES = 108;
+  // This offset, counted from the tile's last moment record so that it follows the engine
+  // and not the moment latency, places the reset while the pair holding position 19 is
+  // written back, and the next tile must come out as if the engine had started clean.
+  localparam int PASS_RESET_AFTER_RECORD = 79;
 
   task automatic reset_in_pass();
     fill_patterns(1024, 16, 16, 0);
     stream_stop();
-    wait_core(PASS_RESET_CYCLES);
+    wait_core(moment_latency + PASS_RESET_AFTER_RECORD);
     if (phase_queue.size() == 0) fail("bench: no tile being processed when the core reset falls");
     core_reset_pulse(8.0 * ring_period);
     wait_core(10);
