@@ -29,6 +29,9 @@ export RTL_FILES := $(sort $(wildcard $(RTL_DIR)/*.sv))
 export FUNC_SDC := constraints/func.sdc
 export SHIFT_SDC := constraints/shift.sdc
 export CORE_PERIOD_PS := 1000
+# ABC maps each cone against this delay, which leaves about a third of
+# the period for wires, clock skew and the flop overheads
+export ABC_DELAY_PS := 650
 
 # libraries
 VT_LIST := LVT RVT SLVT
@@ -90,7 +93,7 @@ place: $(BUILD)/7_dplace.odb
 # each stamp holds the hash of its stage's inputs and is rewritten only
 # when that hash changes
 $(BUILD)/stamps/synth: FORCE
-	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl -- $(BUTTERFLY_UNITS) "$(DONT_USE_CELLS)" "$(VT_LIST)" "$(SYNTH_LIBS)"
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl -- $(BUTTERFLY_UNITS) $(ABC_DELAY_PS) "$(DONT_USE_CELLS)" "$(VT_LIST)" "$(SYNTH_LIBS)"
 $(BUILD)/stamps/floorplan: $(BUILD)/1_synth.v FORCE
 	@$(STAMP) $@ $(BUILD)/1_synth.v flow/floorplan.py flow/load.tcl -- "$(CORE_SIZE)" $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN)
 $(BUILD)/stamps/pdn: $(BUILD)/2_floorplan.odb FORCE

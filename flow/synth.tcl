@@ -50,8 +50,10 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
 puts $handle "set_load $::env(ABC_LOAD_FF)"
 close $handle
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args \
-  {*}$dont_use_args -constr $constraints -D $::env(CORE_PERIOD_PS)
+# the platform's speed script has no delay target, so ABC relaxed every
+# path to the longest one it mapped; Yosys's own script maps each cone
+# against the target, which leaves room for wires and the clock tree
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D $::env(ABC_DELAY_PS)
 
 # clean up
 splitnets

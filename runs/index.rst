@@ -23,6 +23,8 @@ B3     re-pipelined RTL, edges run added    bench,         n/a       n/a        
                                             mutants
 G2     P4's netlists                        gate-level     n/a       n/a          n/a          n/a       n/a    n/a
                                             bench
+P5     lane operand registers (CI run)      detailed       -195.6    -25,721      +11.3/-12.5  not run   n/a    9,957
+                                            placement                                                           (synth)
 C2     P4, stock tree on BUFx12f            clock tree     -81.3     -1,175       -0.2 (both)  n/a       n/a    21,257
 C7     P4, gate groups balanced, SRAM       clock tree     -35.6     -287.9       -2.0 (both)  n/a       n/a    20,938
        clocks on the register tree
@@ -188,3 +190,25 @@ stops at global route while setup is worse than -50 ps.
 Fix: the lanes now register the multiplexed weight and pixel before the multiply, as
 the plan's pipeline gives it (moment latency 30). The tree and route trials have not
 been repeated on that RTL.
+
+P5: placement after the lane operand registers
+----------------------------------------------
+
+The CI run of the RTL with the lane operand registers (latency 30) placed 73,197
+synthesized cells (77,549 placed cells with taps) in a core of 224.64 x 149.04 um at
+56.0% starting utilization, 61.0% after placement, with 8.2% SLVT and eight chains of
+1,819 or 1,820 core_clk flops and 291 ring_clk flops. Setup at SS fell to -195.6 ps,
+although no logic on that path had changed:
+
+.. code-block:: text
+
+   Startpoint: u_moment_path.centred_x[47]$_SDFF_PP0__clone2
+   Endpoint: u_moment_path.u_centroid.numerator_x[46]$_DFF_P_
+   ... 30 levels of OA211, OR4 and AO21 cells ...
+   -195.6   slack (VIOLATED)
+
+The divider's numerator add (32 ``|Sx|`` + S over 48 bits) was mapped as a chain. The
+platform's ABC speed script used by synthesis has no delay target, so ABC trades
+delay for area on every cone until it matches the longest cone it maps, and the
+result moves with unrelated changes (P4 placed the same logic at -13.7 ps). The
+synthesis now maps with Yosys's own ABC script against a delay target of 650 ps.
