@@ -178,7 +178,7 @@ Pipeline
 Stage                                                  Cycles  Total
 =====================================================  ======  =====
 input register                                         1       1
-mask address register, bank read, bank register       3       4
+mask address register, bank read, bank register        3       4
 bank select multiplexer, lane register                 1       5
 lane multiply, 12 x 8 bits                             2       7
 adder trees for M and K, groups of 4, pairs, word      3       10
@@ -455,19 +455,21 @@ Unit, synthesized alone                Plan        1 unit      2 units
 =====================================  ==========  ==========  ==========
 integrator (line store, butterflies,   23,000      34,366      40,221
 filter, control)
-moment path, with the synthesis        20,500      32,492      32,492
-recipe of the flow
-whole block                            45,500      72,067      96,856
+moment path, mapped without a          20,500      32,492      32,492
+delay target
+whole block                            45,500      66,173      96,856
 =====================================  ==========  ==========  ==========
 
 The integrator's line store takes about 17,000 cells against the plan's 10,000,
 because ASAP7 has no multiplexer cell and every 2:1 select maps to an AND-OR pair, and
 the filter multiply (about 5,300 cells) was not in the plan's table. One butterfly unit
 comes nearest to the planned 51,000 placed cells, and its tile takes 10,994 cycles
-against the goal of 12,000 (in the integrator's unit test two units take 5,877 and three
-5,249), so
-``BUTTERFLY_UNITS`` is 1. The whole-block figure for two units comes from the first
-synthesis of the unpipelined RTL, the others from the RTL as it stands.
+against the goal of 12,000 (in the integrator's unit test two units take 5,877 and
+three 5,249), so ``BUTTERFLY_UNITS`` is 1. The whole-block figure for two units comes
+from the first synthesis of the unpipelined RTL. The unit figures were taken with
+ABC's speed script, which has no delay target, and the whole-block figure for one unit
+with the flow's 650 ps delay target, which maps the same RTL to fewer cells (73,197
+without it).
 
 Floorplan
 ---------
@@ -478,11 +480,11 @@ starting utilization of 56%, with a 3:2 aspect ratio:
 =========================  ====================
 Item                       Value
 =========================  ====================
-standard cells             9,796 um2
+standard cells             9,421 um2
 macros (LEF outlines)      8,778 um2
-core                       222.48 x 149.04 um
-die                        226.80 x 153.36 um
-starting utilization       56.0%
+core                       220.32 x 146.88 um
+die                        224.64 x 151.20 um
+starting utilization       56.2%
 =========================  ====================
 
 The four mask banks stand along the north edge of the west half as two mirrored pairs.
@@ -490,7 +492,7 @@ Each pair faces a shared channel of 12 um that holds both banks' output register
 the read data is registered beside the banks before it fans out to the lanes. The four
 tile banks stand along the south edge of the east half as two mirrored pairs around
 channels of 9 um, below the butterfly unit and line store that read them. The filter
-bank sits at the north-east corner. The corridor between the two macro rows is 46.7 um,
+bank sits at the north-east corner. The corridor between the two macro rows is 44.6 um,
 so the west and east logic regions join. The lanes fill the south-west in lane order
 from south to north, with the pixel pins beside them in the same order. The moment and
 phase queues sit at the east edge beside their pins.
@@ -541,8 +543,8 @@ Scan
 ----
 
 Every flop is a scan flop. The chains are stitched by location after global
-placement: seven core_clk chains of 1,753 flops and one ring_clk chain of 291 flops
-in the current placement. No chain ends on a synchronizer's first stage. ASAP7's scan
+placement: seven core_clk chains of 1,787 or 1,788 flops and one ring_clk chain of 291
+flops in the current placement. No chain ends on a synchronizer's first stage. ASAP7's scan
 flop has only an inverted output, so each chain's output is inverted.
 
 Test cases

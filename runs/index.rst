@@ -21,9 +21,13 @@ B2     re-pipelined RTL                     bench,         n/a       n/a        
                                             mutants
 B3     re-pipelined RTL, edges run added    bench,         n/a       n/a          n/a          n/a       n/a    n/a
                                             mutants
+B4     lane operand registers, edges run    bench,         n/a       n/a          n/a          n/a       n/a    n/a
+       timed from the last record           mutants
 G2     P4's netlists                        gate-level     n/a       n/a          n/a          n/a       n/a    n/a
                                             bench
 P5     lane operand registers (CI run)      detailed       -195.6    -25,721      +11.3/-12.5  not run   n/a    9,957
+                                            placement                                                           (synth)
+P6     P5 with the 650 ps ABC target        detailed       -1.4      -1.4         +11.5/-12.3  not run   n/a    9,421
                                             placement                                                           (synth)
 C2     P4, stock tree on BUFx12f            clock tree     -81.3     -1,175       -0.2 (both)  n/a       n/a    21,257
 C7     P4, gate groups balanced, SRAM       clock tree     -35.6     -287.9       -2.0 (both)  n/a       n/a    20,938
@@ -212,3 +216,31 @@ platform's ABC speed script used by synthesis has no delay target, so ABC trades
 delay for area on every cone until it matches the longest cone it maps, and the
 result moves with unrelated changes (P4 placed the same logic at -13.7 ps). The
 synthesis now maps with Yosys's own ABC script against a delay target of 650 ps.
+
+P6: placement with the ABC delay target
+---------------------------------------
+
+Same RTL as P5, synthesized against the 650 ps target: 66,173 synthesized cells and
+9,421 um2 (P5: 73,197 and 9,957), 64,990 placed standard cells, 4,437 taps and nine
+macros in a core of 220.32 x 146.88 um (die 224.64 x 151.20 um). Starting utilization
+56.2%, 59.8% after placement. Setup at SS -1.4 ps (TNS -1.4 ps), hold before the tree
++11.5 ps at SS and -12.3 ps at FF. Repair at placement added 2,049 buffers (P5: 8,844).
+SLVT 12.6% of cells. Cloning split 295 registers into 674 copies, and no core_clk
+register but the reset synchronizers drives more than 32 sinks. Chains of 1,787 or
+1,788 core_clk flops and one of 291 ring_clk flops. Stage times: synthesis 62 s,
+floorplan 8 s, power grid 54 s, global placement 137 s, cloning 43 s, scan 24 s,
+detailed placement 49 s (8 threads). The SLVT, fanout, utilization and floorplan
+checks pass.
+
+The placement shows a dense patch of cells near the centre of the core, where the
+moment path's divider and the integrator meet; global routing has not been run on it.
+
+B4: bench and mutants with the lane operand registers
+-----------------------------------------------------
+
+With the lane operand registers the moment latency is 30 cycles on every record and
+the tile time stays 10,994 cycles. The first mutant run on that RTL showed survivor 98
+again: the edges run placed its mid-pass reset a fixed number of cycles after the last
+pixel word, and the extra moment stage moved the tile's start by one cycle. The reset
+is now timed from the tile's last moment record, and the draw again catches 30 of 30
+and 18 of 20, with survivors 95 and 109 left as argued in B3.
