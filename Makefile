@@ -159,7 +159,7 @@ checks: $(BUILD)/7_dplace.odb
 # ci
 # the flow through detailed placement, because the halo and chain checks
 # need a legal placement, then the project's checks and early sign-off
-ci-flow: checks early scan-sim
+ci-flow: checks early scan-sim check-selftest
 
 ci: ci-function model-test reset-x ci-flow
 
@@ -181,3 +181,4 @@ clean:
 	rm -rf $(BUILD)
 include flow/backend.mk
 include flow/checks.mk
+include flow/selftest.mk

@@ -87,3 +87,9 @@ route-picture: $(BUILD)/reports/route.png
 
 $(BUILD)/reports/route.png: $(BUILD)/final.gds flow/route_picture.py
 	$(PYTHON) flow/route_picture.py $(BUILD)/final.gds $@
+
+# a script of one's own in the flow's environment, for analysis
+# (make openroad-script SCRIPT=path)
+.PHONY: openroad-script
+openroad-script:
+	$(RUN_OPENROAD) $(SCRIPT)
