@@ -5,10 +5,11 @@ BUTTERFLY_UNITS ?= 1
 RTL_DIR ?= rtl
 
 # outline
-# CORE_SIZE is the core's width and height in um. Left empty, the
+# CORE_SIZE is the core's width and height in um, fixed at RTL freeze to
+# the outline that 56% starting utilization at 3:2 gave. Set empty, the
 # floorplan sizes the core from the synthesized cell area and the macros
 # at CORE_UTILIZATION percent and CORE_ASPECT (width over height).
-CORE_SIZE ?=
+CORE_SIZE ?= 220.32 146.88
 CORE_UTILIZATION ?= 56
 CORE_ASPECT ?= 1.5
 CORE_MARGIN ?= 2.16

@@ -9,6 +9,10 @@ every format, rounding point and ordering rule, and the C reference model
 follows it bit for bit. Port and register behaviour as seen from outside is collected in
 the interface description.
 
+The RTL is frozen at commit d82bb64, with one butterfly unit. A later change to it
+needs a reason from a report, a review row or a failing test, and is recorded with
+that reason in the run records.
+
 Names
 -----
 
@@ -474,16 +478,17 @@ without it).
 Floorplan
 ---------
 
-The core is sized from the synthesized standard-cell area and the macros' LEF area at a
-starting utilization of 56%, with a 3:2 aspect ratio:
+The outline was sized from the synthesized standard-cell area of run P6 and the
+macros' LEF area at a starting utilization of 56%, with a 3:2 aspect ratio, and was
+fixed at RTL freeze (``CORE_SIZE`` in the Makefile):
 
 =========================  ====================
 Item                       Value
 =========================  ====================
 standard cells             9,421 um2
 macros (LEF outlines)      8,778 um2
-core                       220.32 x 146.88 um
-die                        224.64 x 151.20 um
+core                       220.32 x 146.88 um (32,361 um2)
+die                        224.64 x 151.20 um (33,966 um2)
 starting utilization       56.2%
 =========================  ====================
 
@@ -507,7 +512,7 @@ south       ``core_clk``, ``core_rst_n``, ``ring_rst_n``, ``scan_en``,
             ``scan_in``, ``scan_out``
 ==========  ==================================================================
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps over
+Signals route on M2 to M7, and M1 is reached only by vias at the cell pins. The power grid has M1 and M2 rails, M5 and M6 straps over
 the core and the macros, which reach the macros' M4 supply pins, and M8 and M9
 straps. The M9 straps are the block's supply pins.
 

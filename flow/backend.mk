@@ -6,6 +6,8 @@ ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ADJUSTMENT_M2 ?= 0.25
 ROUTE_SETUP_FLOOR_PS ?= -50
 ROUTE_ITERATIONS ?= 64
+# the detailed router's result depends on its thread count, so it is pinned
+ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_ITERATIONS
 
 # layout and views
@@ -15,13 +17,14 @@ export CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 VIEWS_DIR := $(BUILD)/views
 CLOCK_SKEW_LIMIT_PS ?= 60
 
-.PHONY: cts groute route finish gds views check-clock route-picture backend
+.PHONY: cts groute route eco finish gds views check-clock route-picture backend signoff
 
 backend: gds views route-picture check-clock
 
 cts: $(BUILD)/8_cts.odb
 groute: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_route.odb
+eco: $(BUILD)/11_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -31,9 +34,11 @@ $(BUILD)/stamps/cts: $(BUILD)/7_dplace.odb FORCE
 $(BUILD)/stamps/groute: $(BUILD)/8_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/8_cts.odb flow/global_route.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_SETUP_FLOOR_PS)
 $(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/9_grt.odb flow/detail_route.tcl -- $(ROUTE_ITERATIONS)
-$(BUILD)/stamps/finish: $(BUILD)/10_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/10_route.odb flow/finish.tcl
+	@$(STAMP) $@ $(BUILD)/9_grt.odb flow/detail_route.tcl -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
+$(BUILD)/stamps/eco: $(BUILD)/10_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/10_route.odb flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
+$(BUILD)/stamps/finish: $(BUILD)/11_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/11_eco.odb flow/finish.tcl
 $(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.def flow/gds.py
 
@@ -47,8 +52,13 @@ $(BUILD)/9_grt.odb: $(BUILD)/stamps/groute
 	@grep -E "^(worst slack|tns)" $(LOG)/9_grt.log | tail -4
 
 $(BUILD)/10_route.odb: $(BUILD)/stamps/route
-	$(TIME) $(RUN_OPENROAD) flow/detail_route.tcl > $(LOG)/10_route.log 2>&1 || (tail -20 $(LOG)/10_route.log; false)
+	$(TIME) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/detail_route.tcl > $(LOG)/10_route.log 2>&1 || (tail -20 $(LOG)/10_route.log; false)
 	@grep -E "DRT-0199|violations" $(LOG)/10_route.log | tail -2
+
+# timing repair on the extracted routed database, routed again
+$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
+	$(TIME) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(LOG)/11_eco.log 2>&1 || (tail -20 $(LOG)/11_eco.log; false)
+	@grep -E "^(worst slack|tns)|^eco:|DRT-0199" $(LOG)/11_eco.log | tail -8
 
 # final.def and final.v are written beside final.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/finish
@@ -93,3 +103,17 @@ $(BUILD)/reports/route.png: $(BUILD)/final.gds flow/route_picture.py
 .PHONY: openroad-script
 openroad-script:
 	$(RUN_OPENROAD) $(SCRIPT)
+
+# sign-off
+# the sign-off command's whole run on the routed database, then the
+# project's own checks on the same build; every part runs, and the
+# target fails if any of them fails
+signoff: gds views route-picture
+	status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) check-clock || status=1; \
+	$(MAKE) check-selftest check-selftest-clock || status=1; \
+	$(MAKE) reset-x || status=1; \
+	$(MAKE) scan-sim SCAN_SIM_DB=$(BUILD)/final.odb || status=1; \
+	exit $$status

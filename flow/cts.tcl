@@ -288,7 +288,13 @@ report_worst_slack -min -digits 1
 # a small hold margin covers part of the step from placement parasitics
 # to routed ones
 repair_timing -setup -repair_tns 100 -max_passes 4
+# hold buffers
+# DONT_USE_CELLS keeps the HB delay cells out through its *xp* pattern.
+# They are freed for hold repair alone, in RVT, because one of them does the work
+# of three or four BUFx2 on a short path.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

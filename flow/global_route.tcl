@@ -21,6 +21,7 @@ set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 
 # route
 set reports $::env(BUILD_DIR)/reports
+pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
 # timing
@@ -31,14 +32,36 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # repair
-# cells moved by repair are rerouted incrementally, so that the guides
-# stay whole for the detailed router
-global_route -start_incremental
+# each round reroutes only the nets that repair and legalization
+# touched, and the next round reads the new routes, because a repaired
+# net's estimate can miss its route by 100 ps or more
+proc reroute_touched {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 repair_design
+reroute_touched $reports/congestion_design.rpt
+
+repair_timing -setup -repair_tns 100 -max_passes 6
+reroute_touched $reports/congestion_setup.rpt
+
+# hold buffers
+# DONT_USE_CELLS keeps the HB delay cells out through its *xp* pattern.
+# They are freed for hold repair alone, in RVT, because one of them does the work
+# of three or four BUFx2 on a short path.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+# hold buffers may not take setup slack below the margin
+repair_timing -hold -hold_margin 5 -setup_margin 10
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+reroute_touched $reports/congestion_hold.rpt
+
 repair_timing -setup -repair_tns 100 -max_passes 4
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+reroute_touched $reports/congestion_final.rpt
 
 # reports
 estimate_parasitics -global_routing
@@ -50,6 +73,8 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/grt_setup
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $reports/grt_hold.txt
 report_clock_skew -digits 1
 report_design_area
+
+write_db $::env(BUILD_DIR)/9_grt_ungated.odb
 
 # gate
 # detailed routing takes most of the run, so it is not started on a

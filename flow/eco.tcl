@@ -1,0 +1,86 @@
+read_db $::env(BUILD_DIR)/10_route.odb
+
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(SET_RC_TCL)
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# parasitics
+# ASAP7 has one set of extraction rules, so both corners read the same
+# wires and differ in their cells
+set reports $::env(BUILD_DIR)/reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco.spef
+read_spef -corner SS $::env(BUILD_DIR)/eco.spef
+read_spef -corner FF $::env(BUILD_DIR)/eco.spef
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# cells before the repair
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 4
+# hold buffers
+# DONT_USE_CELLS keeps the HB delay cells out through its *xp* pattern.
+# They are freed for hold repair alone, in RVT, because one of them does the work
+# of three or four BUFx2 on a short path.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 3 -setup_margin 5
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+detailed_placement
+check_placement -verbose
+
+# touched nets
+# every net on a new, resized or moved cell loses its wires, so that the
+# router lays it again from the new guides
+array set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      set touched([$net getName]) $net
+    }
+  }
+}
+set destroyed 0
+foreach name [array names touched] {
+  set wire [$touched($name) getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [array size touched] nets touched, $destroyed wires removed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# route
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+write_db $::env(BUILD_DIR)/11_eco.odb
