@@ -76,11 +76,10 @@ puts "eco: [array size touched] nets touched, $destroyed wires removed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # route
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+  DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 write_db $::env(BUILD_DIR)/11_eco.odb

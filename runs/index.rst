@@ -34,6 +34,12 @@ C7     P4, gate groups balanced, SRAM       clock tree     -35.6     -287.9     
        clocks on the register tree
 R1     C7                                   global route   -110.4    -3,233       -28.6        0         n/a    21,076
                                                                                   (both)
+G3     P6's netlists                        gate-level     n/a       n/a          n/a          n/a       n/a    n/a
+                                            bench
+C8     P6, C7's tree method                 clock tree     -0.5      -0.5         +0.4 (both)  n/a       n/a    20,245
+C9     C8 with HB hold cells                clock tree     -1.4      -3.3         -1.0 (both)  n/a       n/a    20,218
+R2     C8, one repair round                 global route   -161.1    -6,231       -110.5       0         n/a    20,729
+                                                                                  (both)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
 
 S1: first full synthesis
@@ -194,6 +200,61 @@ stops at global route while setup is worse than -50 ps.
 Fix: the lanes now register the multiplexed weight and pixel before the multiply, as
 the plan's pipeline gives it (moment latency 30). The tree and route trials have not
 been repeated on that RTL.
+
+G3: gate-level bench on P6
+--------------------------
+
+The gate-level check passed all 24 items on P6's synthesized and placed netlists
+(774 s with four cores), so the lane operand registers and the ABC delay target left
+the bench's results unchanged.
+
+C8 and C9: clock tree on P6
+---------------------------
+
+The tree of C7 was built on P6's placement. After setup and hold repair C8 stood at
+-0.5 ps of setup at SS and +0.4 ps of hold, with 6,504 hold buffers of BUFx2 and 63%
+utilization. The project's clock check measured, with placement parasitics:
+
+.. code-block:: text
+
+   SS core_clk  registers 12514  insertion min  417.4  mean  462.5  max  508.9  skew   91.5
+   SS ring_clk  registers   291  insertion min  174.0  mean  177.4  max  182.2  skew    8.2
+   FF core_clk  registers 12514  insertion min  242.2  mean  267.1  max  297.3  skew   55.1
+   FF sram ... advance 53.1 to 76.5 ps
+   FAIL core_clk skew 91.5 ps at SS over 60 ps
+
+The SRAM clock advance at FF stays above the 45 ps that the SRAMs' input hold needs.
+The core_clk skew at SS misses the project's 60 ps target. The tree builder's own
+latency balancing added 91 delay buffers in chains of up to four BUFx12f on the
+ungated branches, and these add OCV on paths that share little of the tree (about
+17 ps of reconvergence credit on the worst path).
+
+The platform's DONT_USE pattern ``*xp*`` also keeps out the HB delay cells. C9 frees
+the RVT HB cells for hold repair alone: 4,382 hold buffers in place of 6,504, 62%
+utilization, setup -1.4 ps and hold -1.0 ps at SS and FF.
+
+R2: global route with one repair round
+--------------------------------------
+
+Global route of C8 had no overflow (M2 at 42%, M3 at 35%). With global-route
+parasitics setup was -108.2 ps and hold -63.1 ps, mostly scan hops within the line
+store. One round of repair_design, setup and hold repair, legalization and
+incremental rerouting met setup (+0.1 ps) before the reroute and left -161.1 ps
+after it:
+
+.. code-block:: text
+
+   u_integrator.u_sequencer.drain_inverse$_DFFE_PP_/QN   134.0
+   _096897_/Y (NAND2x1)                                    97.7
+   place4952/Y (BUFx2)                                    334.0
+   ...
+   u_integrator.g_bank[2].u_bank.write_data[51]$_DFF_P_/D
+   -161.1   slack (VIOLATED)
+
+The nets that repair had buffered were estimated from placement and then routed
+longer, and hold repair, limited by setup, placed only 29 buffers. Fix: the global
+route stage repairs in rounds (design, setup, hold, setup), and each round reroutes
+the nets it touched and reads their routes before the next.
 
 P5: placement after the lane operand registers
 ----------------------------------------------
