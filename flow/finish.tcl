@@ -16,6 +16,14 @@ if {$floating} {
   error "$floating supply pins are unconnected"
 }
 
+# antennas
+# the ASAP7 technology LEF states no antenna rules, so there is nothing
+# for repair_antennas to repair; the check still runs and must be clean
+check_antennas -report_file $::env(BUILD_DIR)/reports/antennas.rpt
+if {[ant::antenna_violation_count]} {
+  error "antenna violations, see reports/antennas.rpt"
+}
+
 # checks
 check_placement -verbose
 if {![design_is_routed -verbose]} {

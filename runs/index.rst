@@ -40,6 +40,8 @@ C8     P6, C7's tree method                 clock tree     -0.5      -0.5       
 C9     C8 with HB hold cells                clock tree     -1.4      -3.3         -1.0 (both)  n/a       n/a    20,218
 R2     C8, one repair round                 global route   -161.1    -6,231       -110.5       0         n/a    20,729
                                                                                   (both)
+L1     C9's netlist                         logic checks   n/a       n/a          n/a          n/a       n/a    n/a
+R3     C9, repair in rounds                 global route   0.0       0.0          -2.6 (both)  0         n/a    20,594
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
 
 S1: first full synthesis
@@ -255,6 +257,35 @@ The nets that repair had buffered were estimated from placement and then routed
 longer, and hold repair, limited by setup, placed only 29 buffers. Fix: the global
 route stage repairs in rounds (design, setup, hold, setup), and each round reroutes
 the nets it touched and reads their routes before the next.
+
+L1: logic checks on the tree's netlist
+--------------------------------------
+
+The sign-off command's size, structure, crossings, equiv and rtl checks passed on
+C9's database (scan chains, tree and hold buffers in place). equiv compares with
+``scan_en`` held at 0, and rtl rests 267 of 39,982 compare points (adder-tree bits of
+the moment path) on 20,000 random cycles instead of a proof; the command prints both
+as notes. rtl took 916 s with four cores.
+
+R3: global route with repair in rounds
+--------------------------------------
+
+Global route of C9, with the pin access computed first, again had no overflow (M2 at
+41.6%, M3 at 34.5%, M7 under 1%). Each repair round rerouted what it had touched:
+
+=================================  ==============  ============  ========
+Step                               Setup SS (ps)   Hold (ps)     Buffers
+=================================  ==============  ============  ========
+global route                       -97.9           -41.3         
+repair_design, rerouted            -129.5          -56.1         250
+setup repair, rerouted             -0.8            -56.1         157
+hold repair (HB cells), rerouted   -3.8            -2.6          2,389
+setup repair, rerouted             0.0             -2.6          2
+=================================  ==============  ============  ========
+
+Hold repair took most of the stage's 32 minutes, because each trial buffer is
+checked against the setup margin of 10 ps. Standard-cell area rose to 20,594 um2
+(64% of the core).
 
 P5: placement after the lane operand registers
 ----------------------------------------------
