@@ -72,8 +72,9 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument in
      - An SRAM clock advance of 50 ps at SS shrinks to about 30 ps at FF.
      - minor
      - At least 45 ps of advance at FF, or hold buffers on the SRAM inputs.
-     - SRAM clock advance at FF after the clock tree: 59 to 78 ps in the tree trial
-       of run C7 (runs/index.rst); SRAM input hold at sign-off not yet run
+     - SRAM clock advance at FF after the clock tree, measured by the project's clock
+       check: 53.1 to 76.5 ps in run C9 (runs/index.rst); SRAM input hold at sign-off
+       not yet run, because no routed database exists
    * - R10
      - The stage budget left out clock OCV and the late derate; the divider's adder and
        quotient width were unstated.

@@ -10,6 +10,15 @@ ROUTE_ITERATIONS ?= 64
 ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_ITERATIONS
 
+# ECO=0 finishes the routed database without the repair round on its
+# extracted timing
+ECO ?= 1
+ifeq ($(ECO),1)
+export FINISH_INPUT := $(BUILD)/11_eco.odb
+else
+export FINISH_INPUT := $(BUILD)/10_route.odb
+endif
+
 # layout and views
 export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -37,8 +46,8 @@ $(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/9_grt.odb flow/detail_route.tcl -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
 $(BUILD)/stamps/eco: $(BUILD)/10_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/10_route.odb flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
-$(BUILD)/stamps/finish: $(BUILD)/11_eco.odb FORCE
-	@$(STAMP) $@ $(BUILD)/11_eco.odb flow/finish.tcl
+$(BUILD)/stamps/finish: $(FINISH_INPUT) FORCE
+	@$(STAMP) $@ $(FINISH_INPUT) flow/finish.tcl
 $(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.def flow/gds.py
 

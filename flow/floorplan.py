@@ -150,6 +150,9 @@ def place_pins(names, side, start, end):
     if not terms:
         raise SystemExit(f"no ports match {names}")
     layer = "M4" if side in ("west", "east") else "M5"
+    # the deck wants 44 nm along the layer's direction, so each pin runs
+    # 96 nm into the die along its track
+    size = "0.096 0.024" if layer == "M4" else "0.024 0.096"
     pitch = (end - start) / len(terms)
     if pitch < 2 * track:
         raise SystemExit(f"{len(terms)} pins do not fit {end - start:.1f} um on the {side} edge")
@@ -165,7 +168,7 @@ def place_pins(names, side, start, end):
         else:
             location = (offset, die_height)
         tcl(f"place_pin -pin_name {{{bterm.getName()}}} -layer {layer} "
-            f"-location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {{0.024 0.024}} "
+            f"-location {{{location[0]:.3f} {location[1]:.3f}}} -pin_size {{{size}}} "
             f"-force_to_die_boundary -placed_status")
     print(f"pins {side} {len(terms)} from {start:.1f} to {end:.1f} um")
 

@@ -22,8 +22,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # the M8 pair sits in the 4.7 um gap between M6 pairs, because the stacked
-# vias from M5 to M8 must not land on an M6 strap of the other net
-add_pdn_stripe -grid core -layer M8 -width 1.2 -spacing 1.2 -pitch 21.6 -offset 1.75
+# vias from M5 to M8 must not land on an M6 strap of the other net. The
+# stack's M6 pad is as tall as the M8 strap, and M6 shapes may be at most
+# 640 nm tall, so the M8 straps are 0.544 um wide at half the M9 pitch.
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -42,6 +42,11 @@ R2     C8, one repair round                 global route   -161.1    -6,231     
                                                                                   (both)
 L1     C9's netlist                         logic checks   n/a       n/a          n/a          n/a       n/a    n/a
 R3     C9, repair in rounds                 global route   0.0       0.0          -2.6 (both)  0         n/a    20,594
+D1     R3                                   detailed       n/a       n/a          n/a          n/a       588    n/a
+                                            route,                                                 (router,
+                                            stopped                                                iter. 5)
+Q1     R3's database and its placement      whole          not       not          not          n/a       see    20,594
+       GDS                                  sign-off run   timed     timed        timed                  record
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
 
 S1: first full synthesis
@@ -286,6 +291,34 @@ setup repair, rerouted             0.0             -2.6          2
 Hold repair took most of the stage's 32 minutes, because each trial buffer is
 checked against the setup margin of 10 ps. Standard-cell area rose to 20,594 um2
 (64% of the core).
+
+D1: first detailed route
+------------------------
+
+Detailed routing of R3 ran with 12 threads, after filler and decap cells of every
+threshold voltage had been placed. The router's violation count fell as follows:
+
+=========  ==========  ============
+Iteration  Violations  Elapsed
+=========  ==========  ============
+0          31,965      21 min
+1          7,057       31 min
+2          5,965       26 min
+3          1,170       23 min
+4          749         13 min
+5          588         13 min
+=========  ==========  ============
+
+The rest after iteration 5 lay mostly on M4 (123 shorts, 62 spacing, 56 end-of-line
+keep-out, 12 rectangle-only) and M5 (140 spacing), and iteration 6 had reached 579 at
+its midpoint. The run was stopped there, at 2 h 12 min and 32 GB peak, with no routed
+database written, because the router writes its database only at the end. The
+router's own marker file was therefore not written either, so the places of the
+remaining markers are not known. No routed timing, DRC or LVS result exists yet.
+
+Sign-off run Q1 on R3's database shows two faults that routing will not remove (see
+below): M6 shapes over 640 nm tall above the mask banks, and port pins narrower than
+44 nm on M4 and M5. Both come from the floorplan and power grid stages.
 
 P5: placement after the lane operand registers
 ----------------------------------------------
