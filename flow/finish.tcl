@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/11_eco.odb
+read_db $::env(FINISH_INPUT)
 
 # supplies
 # every fill, tap and repair cell must sit on the grid's nets
