@@ -5,7 +5,10 @@
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ADJUSTMENT_M2 ?= 0.25
 ROUTE_SETUP_FLOOR_PS ?= -50
-ROUTE_ITERATIONS ?= 64
+# the router's iterations are capped so that a database is written in
+# bounded time; run D1 took 2 h 7 min for its first six (0 to 5), and a
+# run that ends with markers left lists them as DRC misses
+ROUTE_ITERATIONS ?= 12
 # the detailed router's result depends on its thread count, so it is pinned
 ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_ITERATIONS

@@ -311,4 +311,7 @@ report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1
 report_design_area
 
+# supplies of the tree, repair and hold cells
+global_connect
+
 write_db $::env(BUILD_DIR)/8_cts.odb

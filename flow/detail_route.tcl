@@ -12,6 +12,9 @@ check_placement -verbose
 # route
 set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(BUILD_DIR)/reports
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# the router writes its markers after every iteration, so that a run
+# can be read while it goes on
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 write_db $::env(BUILD_DIR)/10_route.odb

@@ -74,6 +74,9 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $report
 report_clock_skew -digits 1
 report_design_area
 
+# supplies of the tree, repair and hold cells
+global_connect
+
 write_db $::env(BUILD_DIR)/9_grt_ungated.odb
 
 # gate

@@ -15,11 +15,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M1 and M2 rails, M5 and M6 straps over cells and macros alike, and M8
-# and M9 straps whose M9 shapes are the block's supply pins
+# and M9 straps whose M9 shapes are the block's supply pins.
+# Each M5 strap reaches every rail of its net by a V2-V3-V4 stack whose
+# M3 and M4 pads block the signal tracks through it, so the M5 pairs
+# stand 10.8 um apart: at 5.4 um the detailed router of run D1 spent
+# most of its violations on M2 to M4. The rails' own drop between
+# straps 10.8 um apart is about 1 mV at the block's current density.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # the M8 pair sits in the 4.7 um gap between M6 pairs, because the stacked
 # vias from M5 to M8 must not land on an M6 strap of the other net. The
