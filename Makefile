@@ -162,7 +162,7 @@ checks: $(BUILD)/7_dplace.odb
 # need a legal placement, then the project's checks and early sign-off
 ci-flow: checks early scan-sim check-selftest
 
-ci: ci-function model-test reset-x ci-flow
+ci: ci-function model-test reset-x formal-survivors formal-survivors-selftest ci-flow
 
 ci-function:
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function
@@ -183,3 +183,4 @@ clean:
 include flow/backend.mk
 include flow/checks.mk
 include flow/selftest.mk
+include tests/formal/formal.mk

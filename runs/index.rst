@@ -21,6 +21,7 @@ B2     re-pipelined RTL                     bench,         n/a       n/a        
                                             mutants
 B3     re-pipelined RTL, edges run added    bench,         n/a       n/a          n/a          n/a       n/a    n/a
                                             mutants
+F0     survivors 95 and 109 of B3           proofs         n/a       n/a          n/a          n/a       n/a    n/a
 B4     lane operand registers, edges run    bench,         n/a       n/a          n/a          n/a       n/a    n/a
        timed from the last record           mutants
 G2     P4's netlists                        gate-level     n/a       n/a          n/a          n/a       n/a    n/a
@@ -163,7 +164,40 @@ logic. The two that remain were argued, not proved, to change no output:
   line store's transfer is not done, and reset and every tile's final swap leave it
   done.
 
-These two stay listed as survivors.
+The sign-off command still lists these two as survivors. Both were later proved
+equivalent to the design by k-induction (``make formal-survivors``, run F0 below).
+
+F0: proofs for survivors 95 and 109
+-----------------------------------
+
+Each proof runs the original RTL and a mutated copy from one start state with the
+same free inputs, and asserts that every register and output of the two copies
+agree. The mutated copies are made from the RTL at run time by ``sed``, and the rule
+fails if the line it edits has changed. Survivor 95 was proved on the register block
+alone, under the assumption that the request toggle never changes at two
+consecutive core_clk edges. The interface's frame and answer rules give this,
+because they keep requests at least 8 ring_clk cycles apart and ring_clk is no
+faster than core_clk. The ring node and the crossing are not part of that proof,
+and neither is the case of a ring or core reset that clears the toggle just after
+a request was issued. Survivor 109 was proved on the tile writer and the pass
+sequencer with every other input free, for one, two and three butterfly units, with
+no assumption beyond a reset in the first cycle.
+
+==========================  =======================================  ======
+Proof                       Result                                   Time
+==========================  =======================================  ======
+survivor 95, depth 12       successful proof by k-induction          4.8 s
+survivor 95, cover          a word, then a data write one cycle      1.3 s
+                            later, reached at step 8
+survivor 109, 1 to 3 units  successful proof by k-induction (each)   4 to 5 s
+==========================  =======================================  ======
+
+Each proof fails with a counterexample when the spacing assumption is dropped (step
+7) or a tile may start at any time (step 5), which ``make
+formal-survivors-selftest`` checks in CI. With requests one core cycle apart, the
+design itself would lose the MASK_ADDR increment that a fourth-part write makes.
+Only the request spacing keeps that case out of reach. The proofs cover the RTL, not
+the scan-inserted netlist.
 
 G1 and G2: gate-level bench
 ---------------------------
@@ -408,4 +442,4 @@ the tile time stays 10,994 cycles. The first mutant run on that RTL showed survi
 again: the edges run placed its mid-pass reset a fixed number of cycles after the last
 pixel word, and the extra moment stage moved the tile's start by one cycle. The reset
 is now timed from the tile's last moment record, and the draw again catches 30 of 30
-and 18 of 20, with survivors 95 and 109 left as argued in B3.
+and 18 of 20, with survivors 95 and 109 left as in B3 and proved in F0.
