@@ -32,13 +32,14 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # repair
-# each round reroutes only the nets that repair and legalization
-# touched, and the next round reads the new routes, because a repaired
-# net's estimate can miss its route by 100 ps or more
+# each round is routed again before the next one reads its wires,
+# because a repaired net's estimate can miss its route by 100 ps or
+# more. The whole design is rerouted (about 30 s) because the
+# incremental router gave up with congestion (GRT-0116) after setup
+# repair where a full route had no overflow.
 proc reroute_touched {report} {
-  global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report
+  global_route -congestion_iterations 50 -congestion_report_file $report
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
