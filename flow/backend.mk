@@ -13,9 +13,9 @@ ROUTE_ITERATIONS ?= 12
 ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_ITERATIONS
 
-# ECO=0 finishes the routed database without the repair round on its
-# extracted timing
-ECO ?= 1
+# ECO=1 puts the repair round on the routed database's extracted timing
+# between routing and finishing; it has not yet been run on this block
+ECO ?= 0
 ifeq ($(ECO),1)
 export FINISH_INPUT := $(BUILD)/11_eco.odb
 else
