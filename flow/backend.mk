@@ -6,9 +6,11 @@ ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_ADJUSTMENT_M2 ?= 0.25
 ROUTE_SETUP_FLOOR_PS ?= -50
 # the router's iterations are capped so that a database is written in
-# bounded time; run D1 took 2 h 7 min for its first six (0 to 5), and a
-# run that ends with markers left lists them as DRC misses
-ROUTE_ITERATIONS ?= 12
+# bounded time. Run D2 stopped in its seventh iteration with DRT-0206
+# (checkConnectivity) on six nets at a mask bank's pins, after 1 h 43 min
+# for the first six, so the router stops after iteration 5 and the
+# markers that are left are DRC misses.
+ROUTE_ITERATIONS ?= 6
 # the detailed router's result depends on its thread count, so it is pinned
 ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_ITERATIONS
