@@ -266,6 +266,16 @@ for {set round 0} {$round < 4} {incr round} {
   report_worst_slack -min -digits 1
 }
 
+# tree buffer spacing
+# the line store's 64 clock gates stand together, and the tree builder
+# gives each its own two levels of BUFx8 and BUFx12f: in run D2 about
+# 90 of them shared a 14 um square with the gates' registers, and that
+# square held most of the detailed router's markers outside the tile
+# channels. Eight sites (0.43 um) of padding on each side of the tree's
+# buffers leave the router room at their pins; global_route.tcl sets it
+# again before its own legalization.
+set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 8 -right 8
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

@@ -91,8 +91,14 @@ def place(inst, x, y, orient):
 # fakeram pins sit on the left edge in R0, so a pair faces its shared
 # channel as MY (pins east) and R0 (pins west); pairs stand back to back
 # with no gap, which leaves no short row between them
+# Both channels are 12 um wide. With the tile channels at 9 um, one M5
+# strap pair of the core grid ran 0.04 um outside bank 2's pin edge, and
+# after iteration 5 of detailed route D2 about 290 of the 419 markers
+# were in that channel (spacing to the strap on M4 and M5, and shorts on
+# M4 between the escapes). At 12 um each tile channel holds one strap
+# pair, 3.0 um or more from either bank's pins, as in the mask channels.
 mask_channel = 12.0
-tile_channel = 9.0
+tile_channel = 12.0
 mask_banks = banks("fakeram_256x128")
 tile_banks = banks("fakeram_256x64")
 filter_banks = banks("fakeram7_256x32")

@@ -93,7 +93,7 @@ def read_pins_low(inst):
 # read data pins must face the logic (up for tile banks, down for mask)
 middle = (core[0] + core[2]) / 2
 for master, edge, half, channel, read_low in (("fakeram_256x128", "north", "west", (11.0, 14.0), True),
-                                              ("fakeram_256x64", "south", "east", (8.0, 11.0), False)):
+                                              ("fakeram_256x64", "south", "east", (11.0, 14.0), False)):
     banks = sorted((inst for inst in macros if inst.getMaster().getName() == master),
                    key=lambda inst: outlines[inst.getName()][0])
     for inst in banks:
