@@ -496,8 +496,8 @@ The four mask banks stand along the north edge of the west half as two mirrored 
 Each pair faces a shared channel of 12 um that holds both banks' output registers, so
 the read data is registered beside the banks before it fans out to the lanes. The four
 tile banks stand along the south edge of the east half as two mirrored pairs around
-channels of 12 um, below the butterfly unit and line store that read them. The filter
-bank sits at the north-east corner. The corridor between the two macro rows is 38.6 um,
+channels of 13.32 um, below the butterfly unit and line store that read them. The filter
+bank sits at the north-east corner. The corridor between the two macro rows is 35.9 um,
 so the west and east logic regions join. The lanes fill the south-west in lane order
 from south to north, with the pixel pins beside them in the same order. The moment and
 phase queues sit at the east edge beside their pins.

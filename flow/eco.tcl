@@ -11,6 +11,8 @@ set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
+# the clock tree buffers keep the padding that cts.tcl gave them
+set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 8 -right 8
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # parasitics

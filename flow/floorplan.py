@@ -91,14 +91,17 @@ def place(inst, x, y, orient):
 # fakeram pins sit on the left edge in R0, so a pair faces its shared
 # channel as MY (pins east) and R0 (pins west); pairs stand back to back
 # with no gap, which leaves no short row between them
-# Both channels are 12 um wide. With the tile channels at 9 um, one M5
-# strap pair of the core grid ran 0.04 um outside bank 2's pin edge, and
-# after iteration 5 of detailed route D2 about 290 of the 419 markers
-# were in that channel (spacing to the strap on M4 and M5, and shorts on
-# M4 between the escapes). At 12 um each tile channel holds one strap
-# pair, 3.0 um or more from either bank's pins, as in the mask channels.
+# The tile channels are 13.32 um wide, the 9 um of run D2 plus two
+# 2.16 um steps. At 9 um one M5 strap pair of the core grid ran 0.04 um
+# outside bank 2's pin edge, and after iteration 5 of D2 about 290 of
+# the 419 markers were in that channel. Each tile channel now holds one
+# strap pair, 4.3 um or more from either bank's pins. The banks move by
+# whole 2.16 um steps only: the fakeram pins are 24 nm squares between
+# two M5 tracks, and with 12 um channels (run D4) banks 1 and 2 moved by
+# 3.0 um, an M5 track then ran over their pins, and the router stopped
+# in iteration 0 with DRT-0255 on twelve of their nets.
 mask_channel = 12.0
-tile_channel = 12.0
+tile_channel = 13.32
 mask_banks = banks("fakeram_256x128")
 tile_banks = banks("fakeram_256x64")
 filter_banks = banks("fakeram7_256x32")

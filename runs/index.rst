@@ -44,21 +44,33 @@ R2     C8, one repair round                 global route   -161.1    -6,231     
 L1     C9's netlist                         logic checks   n/a       n/a          n/a          n/a       n/a    n/a
 R3     C9, repair in rounds                 global route   0.0       0.0          -2.6 (both)  0         n/a    20,594
 D1     R3                                   detailed       n/a       n/a          n/a          n/a       588    n/a
-                                            route,                                                 (router,
-                                            stopped                                                iter. 5)
+                                            route,
+                                            stopped
+                                            (markers
+                                            after
+                                            iter. 5)
 Q1     R3's database and its placement      whole          not       not          not          n/a       see    20,594
-       GDS                                  sign-off run   timed     timed        timed                  record
+       GDS                                  sign-off run   timed     timed        timed                  below
 P7     P6, pins 96 nm long, M5 straps       detailed       -0.5      -0.5         n/a          n/a       n/a    19,351
        10.8 um apart                        placement
 C10    P7, C9's tree method                 clock tree     -14.0     -16.2        -0.4 (both)  n/a       n/a    20,210
 R4     C10, full reroute after each round   global route   -0.2      -0.2         -5.4 (both)  0         n/a    20,283
 D2     R4                                   detailed       n/a       n/a          n/a          n/a       419    n/a
-                                            route, failed                                          (router,
-                                                                                                   iter. 5)
+                                            route, failed
+                                            (markers
+                                            after
+                                            iter. 5)
 P8     P6, tile channels of 12 um           detailed       -7.4      -7.4         n/a          n/a       n/a    19,363
                                             placement
 C11    P8, tree buffers padded              clock tree     -2.1      -2.5         +0.2 (both)  n/a       n/a    20,212
 R5     C11                                  global route   -11.0     -28.7        -2.5 (both)  0         n/a    20,333
+D3     R4, capped at iteration 5            detailed       n/a       n/a          n/a          n/a       5,142  n/a
+                                            route, killed
+                                            (markers
+                                            after
+                                            iter. 1)
+D4     R5                                   detailed       n/a       n/a          n/a          n/a       n/a    n/a
+                                            route, failed
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
 
 S1: first full synthesis
@@ -486,20 +498,23 @@ when this record was written, and no routed timing, DRC or LVS result exists yet
 P8, C11 and R5: tile channels of 12 um and padded tree buffers
 --------------------------------------------------------------
 
+This placement was routed in D4, which failed; its floorplan was then changed again
+(see D3 and D4).
+
 After iteration 5 of D2, about 290 of the 419 markers lay in the channel between
 integrator banks 2 and 3: spacing to the supply on M4 and M5, and shorts between
 the escapes on M4. One M5 strap pair of the core grid (VSS at x 196.80 um) ran
 0.04 um outside bank 2's pin edge (196.76 um), and a second pair ran down the middle
-of the 9 um channel. The floorplan now gives both tile channels 12 um, as the mask
-channels have. The tile row starts at x 131.6 um (was 137.6 um), and each tile
+of the 9 um channel. The floorplan of this run gave both tile channels 12 um, as the
+mask channels have. The tile row starts at x 131.6 um (was 137.6 um), and each tile
 channel holds one strap pair, 3.0 um or more from either bank's pins; the power grid
 database of this run has no other M5 strap in either channel. The corridor between
-the macro rows is 38.6 um.
+the macro rows was 38.6 um.
 
 The other markers sat among the line store's gated trees, where the tree builder
 gives each of the 64 clock gates two levels of BUFx8 and BUFx12f: about 90 of them
-stood in a 14 um square with the gates' registers. The tree and global-route stages
-now give those two buffer types eight sites (0.43 um) of padding on each side
+stood in a 14 um square with the gates' registers. The tree, global-route and ECO
+stages now give those two buffer types eight sites (0.43 um) of padding on each side
 before they legalize.
 
 The netlist of P6 was placed again (P8): 19,363 um2 of standard cells (60% of the
@@ -534,6 +549,34 @@ setup repair, rerouted             -11.0           -2.5          6 resized
 The stage took 1,257 s at a lower priority while detailed route D3 ran on 12 threads.
 Standard-cell area is 20,333 um2 (63% of the core). Setup ends 10.8 ps worse than R4
 and hold 2.9 ps better.
+
+D3 and D4: detailed routes of R4 and R5
+---------------------------------------
+
+D3 was the route stage of R4 again, capped at iteration 5. Its first iterations left
+18,494 and 5,142 markers (D2: 25,920 and 5,714), so the router's result on the same
+database and thread count differed from D2's. D4, the route of R5, was started
+beside it while D3 was in iteration 2. The machine ran out of memory, and the kernel
+ended D3 at 31 GB: one route at 12 threads needs about 32 GB, and two cannot run
+side by side on this machine.
+
+D4 stopped 30 s into iteration 0 with the router's DRT-0255 (maze route cannot find
+a path) on twelve nets, all on the pins of integrator banks 1 and 2, whose clock
+pins among them:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_integrator.g_bank\[1\].u_bank.u_macro/rd_out[57] and source aps:
+   ( 308 713 3 ) (Idx) / ( 159600 27708 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_integrator.g_bank\[1\].read_data\[57\] in worker of routeBox ( 159600 23940 ) ( 163590 27930 ).
+
+The fakeram pins are 24 nm squares on M4 at the bank's edge, off the M4 tracks.
+With 12 um channels banks 1 and 2 had moved 3.0 um from their place in D2, and an
+M5 track then ran over every pin (bank 1's pin rd_out[57] spans x 160.320 to
+160.344 um, and an M5 track lies at 160.332 um). Bank 0 had moved 6.0 um, 125 M5
+tracks, and bank 3 had not moved; neither had a failing net. The tile channels are
+now 13.32 um, the 9 um of D2 plus two 2.16 um steps of the core's grid, so every bank
+moves by whole steps and keeps D2's pins between M5 tracks.
 
 P5: placement after the lane operand registers
 ----------------------------------------------
