@@ -14,7 +14,17 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(BUILD_DIR)/reports
 # the router writes its markers after every iteration, so that a run
 # can be read while it goes on
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# The router's last connectivity check stopped runs D2 and D5 with
+# DRT-0206 on a few nets at integrator bank 3's pins ("1 pin not
+# visited"). The router writes its wires into the database before it
+# raises that error, so the stage keeps the database and names the open
+# nets; they stand as routing and LVS misses until they are mended.
+if {[catch {detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
+  if {![string match *DRT-0206* $message]} {
+    error $message
+  }
+  puts "route: detailed_route stopped with $message; its open nets are listed above"
+}
 
 write_db $::env(BUILD_DIR)/10_route.odb

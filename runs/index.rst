@@ -71,6 +71,15 @@ D3     R4, capped at iteration 5            detailed       n/a       n/a        
                                             iter. 1)
 D4     R5                                   detailed       n/a       n/a          n/a          n/a       n/a    n/a
                                             route, failed
+P9     P6, tile channels of 13.32 um        detailed       +2.6      0.0          n/a          n/a       n/a    19,364
+                                            placement
+C12    P9, tree buffers padded              clock tree     -10.7     -16.7        -1.8 (both)  n/a       n/a    20,290
+R6     C12                                  global route   -15.7     -49.4        -6.5 (both)  0         n/a    20,380
+D5     R6                                   detailed       n/a       n/a          n/a          n/a       83     n/a
+                                            route, failed
+                                            (markers
+                                            after
+                                            iter. 5)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
 
 S1: first full synthesis
@@ -577,6 +586,78 @@ M5 track then ran over every pin (bank 1's pin rd_out[57] spans x 160.320 to
 tracks, and bank 3 had not moved; neither had a failing net. The tile channels are
 now 13.32 um, the 9 um of D2 plus two 2.16 um steps of the core's grid, so every bank
 moves by whole steps and keeps D2's pins between M5 tracks.
+
+P9, C12 and R6: tile channels of 13.32 um
+-----------------------------------------
+
+The flow of R5 with tile channels of 13.32 um (commit dd97d60). The tile row starts
+at x 128.96 um, the corridor between the macro rows is 35.9 um, and the M5 strap
+pair in each tile channel stands 4.4 um from bank 2's pins and 5.1 um or more from
+the other banks' pins. The placement (P9) has 19,364 um2 of standard cells (60% of the
+core) and +2.6 ps setup at SS, and the floorplan, SLVT, fanout and utilization
+checks pass. The tree (C12) ended at -10.7 ps setup (TNS -16.7 ps) and -1.8 ps hold,
+with 4,920 hold buffers and 20,290 um2, in 311 s. The project's clock check on its
+database:
+
+.. code-block:: text
+
+   SS core_clk  registers 12514  insertion min  427.0  mean  466.4  max  502.9  skew   75.9
+   SS ring_clk  registers   291  insertion min  156.3  mean  165.7  max  177.8  skew   21.6
+   FF core_clk  registers 12514  insertion min  246.1  mean  268.5  max  302.8  skew   56.7
+   FF ring_clk  registers   291  insertion min   87.3  mean   92.6  max   99.6  skew   12.3
+   FF sram advance 50.3 to 65.0 ps (SS 92.9 to 126.0 ps)
+   FAIL core_clk skew 75.9 ps at SS over 60 ps
+
+Global route (R6) had no overflow, with M2 at 39.3%, M3 at 32.1% and M4 at 23.3%, in
+741 s:
+
+=================================  ==============  ============  ========
+Step                               Setup SS (ps)   Hold (ps)     Buffers
+=================================  ==============  ============  ========
+global route                       -53.5           -10.9
+repair_design, rerouted            -57.9           -16.4         134
+setup repair, rerouted             -14.0           -16.2         141
+hold repair (HB cells), rerouted   -7.1            -8.6          528
+setup repair, rerouted             -15.7           -6.5          8 resized
+=================================  ==============  ============  ========
+
+Standard-cell area is 20,380 um2 (63% of the core). Setup ends 15.5 ps worse than R4
+and hold 1.1 ps worse; the last setup round resized eight cells on the estimate and
+lost 8.6 ps once the design was routed again. Detailed routing was started on it (D5)
+with 15.7 ps of setup left for the ECO stage.
+
+D5: detailed route of R6
+------------------------
+
+The route of R6 passed iteration 0 without the pin failures of D4, and converged
+faster than D2:
+
+=========  ==========  ==========
+Iteration  D5          D2
+=========  ==========  ==========
+0          17,745      25,920
+1          4,157       5,714
+2          3,291       4,559
+3          418         862
+4          229         673
+5          83          419
+=========  ==========  ==========
+
+The six iterations took about 1 h 30 min. The router then ran one more pass on its guides,
+which ROUTE_ITERATIONS does not stop, and its last connectivity check stopped the
+run with DRT-0206 on seven nets, five of them on the read data pins of integrator
+bank 3, as in D2 (read_data[50] failed in both):
+
+.. code-block:: text
+
+   Error: u_integrator.g_bank\[3\].read_data\[50\] 1 pin not visited #guides = 8
+   Error: checkConnectivity break, net u_integrator.g_bank\[3\].read_data\[50\]
+   [ERROR DRT-0206] checkConnectivity error.
+
+Bank 3 stands in the same place in D2 and D5, at the core's east edge. The router
+writes its wires into the database before it raises DRT-0206, so the route stage now
+keeps that database, prints the error and leaves the open nets to the routing and
+LVS checks. The route was started again with that change (D6).
 
 P5: placement after the lane operand registers
 ----------------------------------------------
