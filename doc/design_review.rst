@@ -73,8 +73,10 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument in
      - minor
      - At least 45 ps of advance at FF, or hold buffers on the SRAM inputs.
      - SRAM clock advance at FF after the clock tree, measured by the project's clock
-       check: 53.1 to 76.5 ps in run C9 (runs/index.rst); SRAM input hold at sign-off
-       not yet run, because no routed database exists
+       check: 50.3 to 65.0 ps in run C12 (runs/index.rst); hold at sign-off on the
+       routed layout (run Q2) misses by up to 8.7 ps at FF on 57 endpoints, listed in
+       signoff/pending; the five worst, the ones its report lists, are register inputs,
+       and the other 52 were not read
    * - R10
      - The stage budget left out clock OCV and the late derate; the divider's adder and
        quotient width were unstated.

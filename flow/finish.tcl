@@ -26,8 +26,12 @@ if {[ant::antenna_violation_count]} {
 
 # checks
 check_placement -verbose
+# A net without wires is reported and left to the sign-off routing and
+# LVS checks, which count it as open, so that a route that ended with
+# open nets (DRT-0206 in the route stage) still reaches the GDS and the
+# whole sign-off run
 if {![design_is_routed -verbose]} {
-  error "the design has unrouted nets"
+  puts "finish: the design has unrouted nets, listed above (ODB-0232)"
 }
 
 write_db $::env(BUILD_DIR)/final.odb

@@ -80,6 +80,10 @@ D5     R6                                   detailed       n/a       n/a        
                                             (markers
                                             after
                                             iter. 5)
+D6     R6, database kept after DRT-0206     detailed       n/a       n/a          n/a          n/a       83     20,380
+                                            route
+Q2     D6                                   whole          -20.1     n/a          -8.7 (FF)    n/a       see    n/a
+                                            sign-off run                                                 below
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========
 
 S1: first full synthesis
@@ -658,6 +662,50 @@ Bank 3 stands in the same place in D2 and D5, at the core's east edge. The route
 writes its wires into the database before it raises DRT-0206, so the route stage now
 keeps that database, prints the error and leaves the open nets to the routing and
 LVS checks. The route was started again with that change (D6).
+
+D6 and Q2: the routed database and its whole sign-off run
+-----------------------------------------------------------
+
+D6 is the route stage of R6 again, with the change that keeps the database after
+DRT-0206 (commit ddc4239). Its iterations gave the same counts as D5 (17,745 after
+iteration 0, 83 after iteration 5), so the router repeats at 12 threads, and the same
+seven nets stopped it. It took 5,915 s and 33 GB. Finishing found five more nets of
+integrator bank 3's write data without wires (ODB-0232); the finish stage now reports
+them and goes on. The GDS, the abstract, the SS and FF timing views and the layout
+picture (``runs/route.png``) were made from it.
+
+The whole sign-off run Q2 (``signoff run signoff/varde_dpc.toml -j 12 --record -D
+layout=build/d5/final``, on the build of commit ddc4239 with the finish change above)
+read the routed database and its GDS. Its figures are in ``runs/signoff.csv``.
+The project's own checks ran beside it on the same build.
+
+============================================  ==========================================
+Checks                                        Result
+============================================  ==========================================
+lock, design, bench, coverage, mutants,       pass
+gatesim, size, equiv, structure, crossings,
+placement, macros, grid, corners, sdc,
+constrained, exceptions, power, ir
+drc (74 of 368 windows)                       pass, apart from the three pending rows
+                                              of Q1, which no longer fail
+slack                                         setup -20.1 ps at SS (one endpoint);
+                                              hold -3.3 ps at SS, -8.7 ps at FF (57
+                                              endpoints)
+electrical                                    681 pins over the 320 ps slew limit at SS
+clocks                                        34 clock pins over 60 ps slew at TT
+                                              (worst 99.1 ps)
+parasitics, routing, lvs                      12 open nets at bank 3, 2 shorts and 59
+                                              rule markers at banks 0 and 2
+============================================  ==========================================
+
+Static IR drop was 1.69% on VDD and 1.84% on VSS (worst 11.8 and 12.9 mV), with the
+supplies taken at the M9 pins. The project's checks on the build: SLVT 12.5%,
+register fanout 32, utilization 56.2% and 59.8%, floorplan and scan targets, the
+four-state reset simulation and the scan shift of all eight chains through the
+final netlist pass, and each selftest fails as it should; the clock check fails at
+75.9 ps of core_clk skew at SS, as in C12. Every failing item has its row in
+``signoff/pending``. The ECO stage, which would repair slew, setup and hold on the
+extracted parasitics and route the open nets again, has not been run.
 
 P5: placement after the lane operand registers
 ----------------------------------------------
