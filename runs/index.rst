@@ -696,10 +696,15 @@ clocks                                        34 clock pins over 60 ps slew at T
                                               (worst 99.1 ps)
 parasitics, routing, lvs                      12 open nets at bank 3, 2 shorts and 59
                                               rule markers at banks 0 and 2
+rtl                                           127 of 12,627 registers' next states
+                                              differ from the RTL (not yet read)
 ============================================  ==========================================
 
 Static IR drop was 1.69% on VDD and 1.84% on VSS (worst 11.8 and 12.9 mV), with the
-supplies taken at the M9 pins. The project's checks on the build: SLVT 12.5%,
+supplies taken at the M9 pins. The run ended SIGNOFF FAIL after 2,338 s; the rtl
+check took 2,329 s of it. Its register miss on the final netlist (row_column_sum of
+the moment path first) has not been read; the gate-level bench and equiv passed on
+the same run. The project's checks on the build: SLVT 12.5%,
 register fanout 32, utilization 56.2% and 59.8%, floorplan and scan targets, the
 four-state reset simulation and the scan shift of all eight chains through the
 final netlist pass, and each selftest fails as it should; the clock check fails at
