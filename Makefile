@@ -154,6 +154,7 @@ CHECK = $(OPENROAD) -python -no_init -exit
 checks: $(BUILD)/7_dplace.odb
 	$(CHECK) scripts/check_slvt.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
 	$(CHECK) scripts/check_fanout.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
+	$(CHECK) scripts/check_clones.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
 	$(CHECK) scripts/check_utilization.py $(BUILD)/2_floorplan.odb $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
 	$(CHECK) scripts/check_floorplan.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  |chain|pair|corridor)"; test $${PIPESTATUS[0]} -eq 0
 

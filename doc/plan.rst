@@ -496,7 +496,9 @@ The four mask banks stand along the north edge of the west half as two mirrored 
 Each pair faces a shared channel of 12 um that holds both banks' output registers, so
 the read data is registered beside the banks before it fans out to the lanes. The four
 tile banks stand along the south edge of the east half as two mirrored pairs around
-channels of 13.32 um, below the butterfly unit and line store that read them. The filter
+channels of 13.32 um, below the butterfly unit and line store that read them. They
+stand 24 nm above the core's edge: flipped in y (R180 and MX), their M4 pins would
+otherwise lie half a pitch off the M4 tracks (run P10 in the run records). The filter
 bank sits at the north-east corner. The corridor between the two macro rows is 35.9 um,
 so the west and east logic regions join. The lanes fill the south-west in lane order
 from south to north, with the pixel pins beside them in the same order. The moment and

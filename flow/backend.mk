@@ -130,4 +130,12 @@ signoff: gds views route-picture
 	$(MAKE) check-selftest check-selftest-clock || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-sim SCAN_SIM_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) check-clones CLONES_DB=$(BUILD)/final.odb || status=1; \
 	exit $$status
+
+# register clones against their originals, on the routed database once
+# there is one
+CLONES_DB = $(firstword $(wildcard $(BUILD)/final.odb) $(BUILD)/7_dplace.odb)
+.PHONY: check-clones
+check-clones: $(CLONES_DB)
+	$(CHECK) scripts/check_clones.py $(CLONES_DB) 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0

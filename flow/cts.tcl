@@ -48,6 +48,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# leaf spread
+set ::split_slew_ps 50
+set ::split_span_um 30
+set ::split_dry_run 0
+source [file join [file dirname [info script]] clock_split.tcl]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
 proc rise_arrival {pin corner} {
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set found ""

@@ -19,6 +19,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ASAP7 has one set of extraction rules, so both corners read the same
 # wires and differ in their cells
 set reports $::env(BUILD_DIR)/reports
+# the technology LEF gives the cut layers no resistance; the platform's
+# figures (setRC.tcl, in kilohms there) go on them so that extraction
+# counts the vias
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/eco.spef
@@ -38,16 +44,35 @@ foreach inst [$block getInsts] {
 
 # repair
 remove_fillers
-global_route -start_incremental
+# slew first: route D6 left 681 pins over the 320 ps limit at SS, all
+# of them on nets whose routed wires were longer than the estimate
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 4
 # hold buffers
 # DONT_USE_CELLS keeps the HB delay cells out through its *xp* pattern.
 # They are freed for hold repair alone, in RVT, because one of them does the work
 # of three or four BUFx2 on a short path.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 3 -setup_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 5
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
+# legalization
+# only new and resized cells may move: every cell that kept its master
+# and place is locked around detailed_placement, so that the router
+# keeps as many wires as it can
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [[$inst getMaster] getName] eq [lindex $before($name) 0]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # touched nets
@@ -75,13 +100,45 @@ foreach name [array names touched] {
   }
 }
 puts "eco: [array size touched] nets touched, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# guides
+# The incremental global router (global_route -start_incremental and
+# -end_incremental) on D6's database ran its maze router for over
+# 40 minutes on one thread without ending. A plain global_route on the
+# routed database routes only the nets without wires, with the wires of
+# the others as blockages: on D6 it routed the 1,585 new and stripped
+# nets in 22 s.
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco.rpt -verbose
 
 # route
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+# as in the route stage, the router's last connectivity check (DRT-0206)
+# does not lose the wires: the open nets are named and left to sign-off
+if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -verbose 1} message]} {
+  if {![string match *DRT-0206* $message]} {
+    error $message
+  }
+  puts "eco: detailed_route stopped with $message; its open nets are listed above"
+}
+
+# timing on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco_after.spef
+read_spef -corner SS $::env(BUILD_DIR)/eco_after.spef
+read_spef -corner FF $::env(BUILD_DIR)/eco_after.spef
+puts "eco: after the route"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+report_checks -path_delay max -group_path_count 3 -digits 1 > $reports/eco_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 3 -digits 1 > $reports/eco_hold.txt
 
 write_db $::env(BUILD_DIR)/11_eco.odb

@@ -101,6 +101,7 @@ def place(inst, x, y, orient):
 # 3.0 um, an M5 track then ran over their pins, and the router stopped
 # in iteration 0 with DRT-0255 on twelve of their nets.
 mask_channel = 12.0
+track_m4 = 0.048
 tile_channel = 13.32
 mask_banks = banks("fakeram_256x128")
 tile_banks = banks("fakeram_256x64")
@@ -122,16 +123,27 @@ mask_row_east = x
 
 # tile banks along the south edge of the east half, flipped so that the
 # read data pins face the butterflies above
+# The flip mirrors the pins in y: in R0 their centres sit 0.060 um plus
+# whole 0.048 um M4 pitches above the bank's edge, on the M4 tracks when
+# the edge is on a multiple of 0.048 um, but in R180 and MX they are
+# 0.060 um below the top edge, half a pitch off. At the core's edge the
+# 24 nm pins of all four banks lay between two M4 tracks; bank 3's
+# pins had no M3 track over them either, and route D6 left seven of its
+# nets open (DRT-0206) and 59 markers at the pin edges of banks 0 and 2.
+# Half a track up puts every flipped pin on an M4 track.
 tile_width = um(tile_banks[0].getMaster().getWidth())
+tile_height = um(tile_banks[0].getMaster().getHeight())
 tile_row_width = 4 * tile_width + 2 * tile_channel
+tile_south = south + track_m4 / 2
+if to_dbu(tile_south + tile_height - 0.060) % to_dbu(track_m4) != to_dbu(0.012):
+    raise SystemExit("flipped tile bank pins are off the M4 tracks")
 x = east - tile_row_width
 tile_row_west = x
 for pair in range(2):
-    place(tile_banks[2 * pair], x, south, "R180")
+    place(tile_banks[2 * pair], x, tile_south, "R180")
     x += tile_width + tile_channel
-    place(tile_banks[2 * pair + 1], x, south, "MX")
+    place(tile_banks[2 * pair + 1], x, tile_south, "MX")
     x += tile_width
-tile_height = um(tile_banks[0].getMaster().getHeight())
 
 # filter bank in the north-east corner, pins west
 filter_bank = filter_banks[0]

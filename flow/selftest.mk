@@ -10,12 +10,14 @@ BREAK_ODB = $(RUN_PYTHON) scripts/selftest/break_odb.py
 
 .PHONY: check-selftest check-selftest-clock
 
-check-selftest: $(BUILD)/7_dplace.odb $(SELFTEST)/slvt.odb $(SELFTEST)/clone.odb $(SELFTEST)/outline.odb $(SELFTEST)/macro.odb \
+check-selftest: $(BUILD)/7_dplace.odb $(SELFTEST)/slvt.odb $(SELFTEST)/clone.odb $(SELFTEST)/copy.odb $(SELFTEST)/outline.odb $(SELFTEST)/macro.odb \
     $(SELFTEST)/chain.odb $(SELFTEST)/scan/cut.v $(SELFTEST)/scan/negedge.v $(SELFTEST)/reset_x/rtl/dpc_moment_queue.sv
 	$(EXPECT_FAIL) $(SELFTEST)/slvt.log "^FAIL slvt_share_pct" \
 	  $(CHECK) scripts/check_slvt.py $(SELFTEST)/slvt.odb
 	$(EXPECT_FAIL) $(SELFTEST)/clone.log "^FAIL register_fanout_max" \
 	  $(CHECK) scripts/check_fanout.py $(SELFTEST)/clone.odb
+	$(EXPECT_FAIL) $(SELFTEST)/copy.log "^FAIL clones .* 1 differ" \
+	  $(CHECK) scripts/check_clones.py $(SELFTEST)/copy.odb
 	$(EXPECT_FAIL) $(SELFTEST)/outline.log "starting utilization .* is not within" \
 	  $(CHECK) scripts/check_utilization.py $(SELFTEST)/outline.odb $(BUILD)/7_dplace.odb
 	$(EXPECT_FAIL) $(SELFTEST)/macro.log "is not on the north core edge" \

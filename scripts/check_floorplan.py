@@ -98,7 +98,9 @@ for master, edge, half, channel, read_low in (("fakeram_256x128", "north", "west
                    key=lambda inst: outlines[inst.getName()][0])
     for inst in banks:
         outline = outlines[inst.getName()]
-        flush = abs(outline[3] - core[3]) < 0.01 if edge == "north" else abs(outline[1] - core[1]) < 0.01
+        # the flipped tile banks stand half an M4 pitch (24 nm) above the
+        # edge so that their pins lie on the M4 tracks
+        flush = abs(outline[3] - core[3]) < 0.01 if edge == "north" else abs(outline[1] - core[1]) < 0.025
         if not flush:
             miss(f"{inst.getName()} is not on the {edge} core edge")
         if (half == "west" and outline[2] > middle) or (half == "east" and outline[0] < middle):

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "flow"))
 import netlist
 
 parser = argparse.ArgumentParser()
-parser.add_argument("defect", choices=("slvt", "clone", "outline", "macro", "chain", "clock"))
+parser.add_argument("defect", choices=("slvt", "clone", "copy", "outline", "macro", "chain", "clock"))
 parser.add_argument("database")
 parser.add_argument("output")
 arguments = parser.parse_args()
@@ -18,7 +18,7 @@ if not os.path.isfile(arguments.database):
 
 # buffers are told apart by their Liberty views, which only the chain
 # and clock defects need
-if arguments.defect in ("chain", "clock"):
+if arguments.defect in ("chain", "clock", "copy"):
     design = netlist.open_design(arguments.database, timing=False)
 else:
     from openroad import Design, Tech
@@ -98,6 +98,23 @@ def clone():
     if sinks <= 32:
         sys.exit(f"break_odb: {original_name} has only {sinks} sinks after the merge")
     print(f"merged {len(clones[original_name])} clones into {original_name}: {moved} sinks moved, {sinks} on its net")
+
+
+# the first register clone takes its data from its scan neighbour's net
+def copy():
+    copies = sorted((inst for inst in block.getInsts()
+                     if re.fullmatch(r".+_clone\d+", inst.getName()) and netlist.is_register(design, inst)),
+                    key=lambda inst: inst.getName())
+    if not copies:
+        sys.exit("break_odb: no register clone in the database")
+    target = copies[0]
+    data = netlist.pin(target, "D")
+    other = netlist.pin(target, "SI").getNet()
+    if other is None or other.getId() == data.getNet().getId():
+        sys.exit(f"break_odb: {target.getName()} has no other net to take")
+    data.disconnect()
+    data.connect(other)
+    print(f"{target.getName()} takes its data from {other.getName()}")
 
 
 # outline grown by a tenth in each direction
@@ -182,6 +199,6 @@ def clock():
     print(f"{leaf.getName()} clocked through 8 more BUFx2")
 
 
-defects = {"slvt": slvt, "clone": clone, "outline": outline, "macro": macro, "chain": chain, "clock": clock}
+defects = {"slvt": slvt, "clone": clone, "copy": copy, "outline": outline, "macro": macro, "chain": chain, "clock": clock}
 defects[arguments.defect]()
 design.writeDb(arguments.output)
