@@ -44,13 +44,13 @@ gds: $(BUILD)/final.gds
 
 # stamps
 $(BUILD)/stamps/cts: $(BUILD)/7_dplace.odb FORCE
-	@$(STAMP) $@ $(BUILD)/7_dplace.odb flow/cts.tcl $(FUNC_SDC)
+	@$(STAMP) $@ $(BUILD)/7_dplace.odb flow/cts.tcl flow/clock_split.tcl $(FUNC_SDC)
 $(BUILD)/stamps/groute: $(BUILD)/8_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/8_cts.odb flow/global_route.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_SETUP_FLOOR_PS)
 $(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/9_grt.odb flow/detail_route.tcl -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
 $(BUILD)/stamps/eco: $(BUILD)/10_route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/10_route.odb flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
+	@$(STAMP) $@ $(BUILD)/10_route.odb flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
 $(BUILD)/stamps/finish: $(FINISH_INPUT) FORCE
 	@$(STAMP) $@ $(FINISH_INPUT) flow/finish.tcl
 $(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE

@@ -1,8 +1,11 @@
-import os
 import sys
 
 import klayout.lay as lay
 
+# Picture of the routed layout: the signal layers M2 to M7, each in a
+# solid colour of its own, and the cell and macro outlines (layer 235)
+# as frames. The platform's layer properties draw the metals in pale
+# stipples, which left an earlier picture too faint to read.
 gds_path, png_path = sys.argv[1:3]
 
 view = lay.LayoutView()
@@ -10,17 +13,26 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds_path, True)
-view.load_layer_props(os.path.join(os.environ["PLATFORM_DIR"], "KLayout", "asap7.lyp"))
+view.clear_layers()
 
-# signal layers only, so the wires are not buried under the cells or
-# the M8 and M9 straps
-shown = {20, 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70}
-node = view.begin_layers()
-while not node.at_end():
-    properties = node.current().dup()
-    properties.visible = properties.source_layer in shown
-    view.set_layer_properties(node, properties)
-    node.next()
+metals = [(20, "#9e9e9e"), (30, "#1f77b4"), (40, "#d62728"),
+          (50, "#2ca02c"), (60, "#ff7f0e"), (70, "#9467bd")]
+for layer, colour in metals:
+    properties = lay.LayerProperties()
+    properties.source = f"{layer}/0@1"
+    properties.fill_color = int(colour[1:], 16)
+    properties.frame_color = int(colour[1:], 16)
+    properties.dither_pattern = 0
+    properties.width = 0
+    view.insert_layer(view.end_layers(), properties)
+
+boundary = lay.LayerProperties()
+boundary.source = "235/0@1"
+boundary.frame_color = 0x000000
+boundary.fill_color = 0x000000
+boundary.dither_pattern = 1
+boundary.width = 1
+view.insert_layer(view.end_layers(), boundary)
 
 view.max_hier()
 view.zoom_fit()
