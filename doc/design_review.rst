@@ -73,10 +73,10 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument in
      - minor
      - At least 45 ps of advance at FF, or hold buffers on the SRAM inputs.
      - SRAM clock advance at FF after the clock tree, measured by the project's clock
-       check: 50.3 to 65.0 ps in run C12 (runs/index.rst); hold at sign-off on the
-       routed layout (run Q2) misses by up to 8.7 ps at FF on 57 endpoints, listed in
-       signoff/pending; the five worst, the ones its report lists, are register inputs,
-       and the other 52 were not read
+       check: 46.9 to 62.4 ps in run C13 (runs/index.rst); hold at sign-off on the
+       routed layout (run Q3) misses by up to 26.6 ps at FF on 113 endpoints, listed in
+       signoff/pending; all 113 are register inputs (70 D and 43 SI pins, read from
+       the FF timing table of Q3), none an SRAM input
    * - R10
      - The stage budget left out clock OCV and the late derate; the divider's adder and
        quotient width were unstated.

@@ -16,7 +16,10 @@ ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_ITERATIONS
 
 # ECO=1 puts the repair round on the routed database's extracted timing
-# between routing and finishing; it has not yet been run on this block
+# between routing and finishing. Its one run on this block (E1, on route
+# D7) repaired slew and hold, but its detailed route counted 1.4 million
+# violations in the first iteration and was stopped, so finishing takes
+# the routed database by default
 ECO ?= 0
 ifeq ($(ECO),1)
 export FINISH_INPUT := $(BUILD)/11_eco.odb

@@ -117,7 +117,12 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-# as in the route stage, the router's last connectivity check (DRT-0206)
+# Open: in run E1 (on route D7) the router read guides for every net
+# (723,816), not only for the 1,595 rerouted ones, and counted 882,450
+# and then 1,431,129 violations within its first iteration, where the
+# route stage had 25,323 after it; the run was stopped there. Whether it
+# lays the untouched nets again over their kept wires has not been read.
+# As in the route stage, the router's last connectivity check (DRT-0206)
 # does not lose the wires: the open nets are named and left to sign-off
 if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1} message]} {
