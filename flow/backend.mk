@@ -32,13 +32,16 @@ ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS
 
 # the ECO stage repairs slew, setup and hold on the routed database's
-# extracted timing and routes the new and stripped nets. Its one run on
-# the block (E4, on a route of one iteration) repaired slew and hold, and
-# its router then stopped with DRT-1231 on two register D pins without an
-# access point, so ECO=1 is not yet the default and finishing takes the
-# routed database
-ECO ?= 0
+# extracted timing and routes the new and stripped nets; it is the
+# block's last stage before finishing (ECO=0 finishes the routed
+# database instead). Its router stopped with DRT-1231 on two register D
+# pins without an access point in run E4; eco_route.tcl now strips such
+# nets and starts the router again.
+ECO ?= 1
 ECO_ITERATIONS ?= 10
+# the router sessions that the ECO route may take, each after stripping
+# the nets whose pins had no access point in the one before
+ECO_ACCESS_ATTEMPTS ?= 4
 export ECO_ITERATIONS
 ifeq ($(ECO),1)
 export FINISH_INPUT := $(BUILD)/11_eco.odb
@@ -79,7 +82,9 @@ $(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
 $(BUILD)/stamps/extract: $(BUILD)/10_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/10_route.odb flow/extract.tcl flow/via_rc.tcl
 $(BUILD)/stamps/eco: $(BUILD)/10_route.spef FORCE
-	@$(STAMP) $@ $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl flow/via_rc.tcl $(FUNC_SDC) -- $(ECO_ITERATIONS) $(ROUTE_THREADS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
+	@$(STAMP) $@ $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
+$(BUILD)/stamps/eco_route: $(BUILD)/11_eco_placed.odb FORCE
+	@$(STAMP) $@ $(BUILD)/11_eco_placed.odb flow/eco_route.tcl flow/via_rc.tcl $(FUNC_SDC) -- $(ECO_ITERATIONS) $(ECO_ACCESS_ATTEMPTS) $(ROUTE_THREADS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
 $(BUILD)/stamps/finish: $(FINISH_INPUT) FORCE
 	@$(STAMP) $@ $(FINISH_INPUT) flow/finish.tcl
 $(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE
@@ -107,9 +112,24 @@ $(BUILD)/10_route.odb: $(BUILD)/stamps/route
 $(BUILD)/10_route.spef: $(BUILD)/stamps/extract
 	EXTRACT_DB=$(BUILD)/10_route.odb EXTRACT_SPEF=$@ $(TIME) $(RUN_OPENROAD) flow/extract.tcl > $(LOG)/10_extract.log 2>&1 || (tail -20 $(LOG)/10_extract.log; false)
 
-$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco
-	$(TIME) $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(LOG)/11_eco.log 2>&1 || (tail -20 $(LOG)/11_eco.log; false)
-	@grep -E "^(worst slack|tns)|^eco:|DRT-0199" $(LOG)/11_eco.log | tail -8
+$(BUILD)/11_eco_placed.odb: $(BUILD)/stamps/eco
+	$(TIME) $(RUN_OPENROAD) flow/eco.tcl > $(LOG)/11_eco.log 2>&1 || (tail -20 $(LOG)/11_eco.log; false)
+	@grep -E "^(worst slack|tns)|^eco:" $(LOG)/11_eco.log | tail -12
+
+# each attempt is a session of its own; an attempt that ends with code 3
+# has named nets for the next one to strip (see flow/eco_route.tcl)
+$(BUILD)/11_eco.odb: $(BUILD)/stamps/eco_route
+	@rm -f $@ $(BUILD)/11_eco_access_nets.txt
+	@for attempt in $$(seq $(ECO_ACCESS_ATTEMPTS)); do \
+	  ECO_ATTEMPT=$$attempt ECO_ACCESS_NETS=$(BUILD)/11_eco_access_nets.txt /usr/bin/time -f "%e s, %M kB" -o $(LOG)/11_eco_route_$$attempt.time \
+	    $(OPENROAD) -no_init -threads $(ROUTE_THREADS) -exit flow/eco_route.tcl > $(LOG)/11_eco_route_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^eco_route:" $(LOG)/11_eco_route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(LOG)/11_eco_route_$$attempt.log; exit 1; fi; \
+	done; \
+	test -f $@ || { echo "eco_route: DRT-1231 still after $(ECO_ACCESS_ATTEMPTS) attempts"; exit 1; }; \
+	grep -E "^(worst slack|tns)|^eco:|DRT-0199" $(LOG)/11_eco_route_$$attempt.log | tail -8
 
 # final.def and final.v are written beside final.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/finish

@@ -117,33 +117,12 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
   DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
-# the router keeps the wires of every net that still has them through
-# its first three iterations and lays only the new and stripped nets;
-# the later iterations repair the markers that are left
-if {[catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
-  -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1} message]} {
-  if {![string match *DRT-0206* $message]} {
-    error $message
-  }
-  puts "eco: detailed_route stopped with $message; its open nets are listed above"
-}
-write_db $::env(BUILD_DIR)/11_eco.odb
-
-# timing on the new wires
-# the database is written first, because the router must never see
-# wires that the extractor has read (run E3)
-source flow/via_rc.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/11_eco.spef
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $::env(BUILD_DIR)/11_eco.spef
-}
-puts "eco: after the route"
+# the router runs in a session of its own (eco_route.tcl), so that a
+# pin without an access point can be met by stripping its net and
+# starting the router again
+write_db $::env(BUILD_DIR)/11_eco_placed.odb
+puts "eco: after the repair, on the extracted and estimated wires"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
-report_checks -path_delay max -group_path_count 3 -digits 1 > $reports/eco_setup.txt
-report_checks -path_delay min -group_path_count 3 -digits 1 > $reports/eco_hold.txt
