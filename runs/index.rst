@@ -132,6 +132,8 @@ K3     K2, groups padded to the 98th        clock tree     -14.0     -26.6      
        percentile
 K4     K2, ring_clk chains on their         clock tree     -0.6      -1.2         +2.3 (both)  n/a       n/a    20,220      `K4`_
        own leaves
+L6     clone stage, sign-off 1.6d       rtl check      n/a       n/a          n/a          n/a       n/a    n/a         `L6`_
+                                            only
 R8     K4, S2's chain order, slew           global route   -2.5      -4.8         +7.1/-4.0    0         n/a    20,229      `R8`_
        repair 25% below the limit
 Q3     D7, finished without ECO             whole          +4.5      0.0          -29.9 (SS)   n/a       1      20,214      `Q3`_
@@ -180,6 +182,7 @@ Records
 * `S2`_: scan chains ordered along the clock tree
 * `K1`_, `K2`_, `K3`_, `K4`_: a shorter clock tree
 * `R8`_: the K4 tree, the chains ordered along it and the slew margin, at global route
+* `L6`_: the rtl check under sign-off 1.6d
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -223,3 +226,4 @@ Records
 .. _K3: K3.rst
 .. _K4: K4.rst
 .. _R8: R8.rst
+.. _L6: L6.rst
