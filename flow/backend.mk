@@ -1,9 +1,3 @@
-# clock tree
-# the tree stage places some balance buffers differently at 4 and at 8
-# threads (42 of them moved between two builds of the same placement),
-# so its thread count is pinned to that of run R8
-CTS_THREADS := 4
-
 # scan order
 # a chain link whose capture clock would arrive more than SCAN_STEP_SS_PS
 # or SCAN_STEP_FF_PS after its launch clock (with the derate below their
@@ -78,7 +72,7 @@ gds: $(BUILD)/final.gds
 
 # stamps
 $(BUILD)/stamps/cts: $(BUILD)/7_dplace.odb FORCE
-	@$(STAMP) $@ $(BUILD)/7_dplace.odb flow/cts.tcl flow/clock_split.tcl $(FUNC_SDC) -- $(CTS_THREADS)
+	@$(STAMP) $@ $(BUILD)/7_dplace.odb flow/cts.tcl flow/clock_split.tcl $(FUNC_SDC)
 $(BUILD)/stamps/scan_order: $(BUILD)/8_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/8_cts.odb flow/scan_order.py flow/netlist.py flow/load.tcl $(FUNC_SDC) -- $(SCAN_CHAINS) $(SCAN_STEP_SS_PS) $(SCAN_STEP_FF_PS) $(SCAN_STEP_PENALTY_UM)
 $(BUILD)/stamps/groute: $(BUILD)/8_scan_order.odb FORCE
@@ -98,7 +92,7 @@ $(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE
 
 # stages
 $(BUILD)/8_cts.odb: $(BUILD)/stamps/cts
-	$(TIME) $(OPENROAD) -no_init -threads $(CTS_THREADS) -exit flow/cts.tcl > $(LOG)/8_cts.log 2>&1 || (tail -20 $(LOG)/8_cts.log; false)
+	$(TIME) $(RUN_OPENROAD) flow/cts.tcl > $(LOG)/8_cts.log 2>&1 || (tail -20 $(LOG)/8_cts.log; false)
 	@grep -E "^(worst slack|tns)" $(LOG)/8_cts.log | tail -4
 
 # chains restitched inside the clock leaves
