@@ -150,12 +150,25 @@ $(BUILD)/reports/placement.png: $(BUILD)/reports/timing_SS.txt flow/picture.py
 	$(PYTHON) flow/picture.py $(BUILD)/reports/placement_boxes.txt $@
 
 # checks
+# each check is a session of its own, so that make -j runs them side by side
 CHECK = $(OPENROAD) -python -no_init -exit
-checks: $(BUILD)/7_dplace.odb
+PLACED_CHECKS := checks-slvt checks-fanout checks-clones checks-utilization checks-floorplan
+.PHONY: $(PLACED_CHECKS)
+checks: $(PLACED_CHECKS)
+
+checks-slvt: $(BUILD)/7_dplace.odb
 	$(CHECK) scripts/check_slvt.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
+
+checks-fanout: $(BUILD)/7_dplace.odb
 	$(CHECK) scripts/check_fanout.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
+
+checks-clones: $(BUILD)/7_dplace.odb
 	$(CHECK) scripts/check_clones.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
+
+checks-utilization: $(BUILD)/2_floorplan.odb $(BUILD)/7_dplace.odb
 	$(CHECK) scripts/check_utilization.py $(BUILD)/2_floorplan.odb $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
+
+checks-floorplan: $(BUILD)/7_dplace.odb
 	$(CHECK) scripts/check_floorplan.py $(BUILD)/7_dplace.odb 2>&1 | grep -E "^(PASS|FAIL|  |chain|pair|corridor)"; test $${PIPESTATUS[0]} -eq 0
 
 # ci

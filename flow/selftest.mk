@@ -8,28 +8,51 @@ SELFTEST = $(BUILD)/selftest
 EXPECT_FAIL = scripts/selftest/expect_fail.sh
 BREAK_ODB = $(RUN_PYTHON) scripts/selftest/break_odb.py
 
-.PHONY: check-selftest check-selftest-clock check-selftest-clones
+SELFTEST_CASES := selftest-slvt selftest-clone selftest-copy selftest-outline selftest-macro selftest-chain \
+  selftest-clock-no-tree selftest-scan-cut selftest-scan-negedge selftest-reset-x
+.PHONY: check-selftest check-selftest-clock check-selftest-clones $(SELFTEST_CASES)
 
-check-selftest: $(BUILD)/7_dplace.odb $(SELFTEST)/slvt.odb $(SELFTEST)/clone.odb $(SELFTEST)/copy.odb $(SELFTEST)/outline.odb $(SELFTEST)/macro.odb \
-    $(SELFTEST)/chain.odb $(SELFTEST)/scan/cut.v $(SELFTEST)/scan/negedge.v $(SELFTEST)/reset_x/rtl/dpc_moment_queue.sv
+# each bad input is a target of its own, so that make -j runs them side by side
+check-selftest: $(SELFTEST_CASES)
+
+selftest-slvt: $(SELFTEST)/slvt.odb
 	$(EXPECT_FAIL) $(SELFTEST)/slvt.log "^FAIL slvt_share_pct" \
 	  $(CHECK) scripts/check_slvt.py $(SELFTEST)/slvt.odb
+
+selftest-clone: $(SELFTEST)/clone.odb
 	$(EXPECT_FAIL) $(SELFTEST)/clone.log "^FAIL register_fanout_max" \
 	  $(CHECK) scripts/check_fanout.py $(SELFTEST)/clone.odb
+
+selftest-copy: $(SELFTEST)/copy.odb
 	$(EXPECT_FAIL) $(SELFTEST)/copy.log "^FAIL clones .* 1 differ" \
 	  $(CHECK) scripts/check_clones.py $(SELFTEST)/copy.odb
+
+selftest-outline: $(SELFTEST)/outline.odb $(BUILD)/7_dplace.odb
 	$(EXPECT_FAIL) $(SELFTEST)/outline.log "starting utilization .* is not within" \
 	  $(CHECK) scripts/check_utilization.py $(SELFTEST)/outline.odb $(BUILD)/7_dplace.odb
+
+selftest-macro: $(SELFTEST)/macro.odb
 	$(EXPECT_FAIL) $(SELFTEST)/macro.log "is not on the north core edge" \
 	  $(CHECK) scripts/check_floorplan.py $(SELFTEST)/macro.odb
+
+selftest-chain: $(SELFTEST)/chain.odb
 	$(EXPECT_FAIL) $(SELFTEST)/chain.log "core chains are unbalanced" \
 	  $(CHECK) scripts/check_floorplan.py $(SELFTEST)/chain.odb
+
+selftest-clock-no-tree: $(BUILD)/7_dplace.odb
+	@mkdir -p $(SELFTEST)
 	$(EXPECT_FAIL) $(SELFTEST)/clock_no_tree.log "core_clk has no tree" \
 	  $(CHECK) scripts/check_clock.py --max-skew-ps $(CLOCK_SKEW_LIMIT_PS) $(BUILD)/7_dplace.odb
+
+selftest-scan-cut: $(SELFTEST)/scan/cut.v
 	SCAN_SIM_BUILD=$(SELFTEST)/scan_cut $(EXPECT_FAIL) $(SELFTEST)/scan_cut.log "reaches 0 scan inputs or ports" \
 	  scripts/scan_shift_sim.sh $(SELFTEST)/scan/cut.v
+
+selftest-scan-negedge: $(SELFTEST)/scan/negedge.v
 	SCAN_SIM_BUILD=$(SELFTEST)/scan_negedge $(EXPECT_FAIL) $(SELFTEST)/scan_negedge.log "^FAIL chain [0-9]+: .* bits wrong" \
 	  scripts/scan_shift_sim.sh $(SELFTEST)/scan/negedge.v
+
+selftest-reset-x: $(SELFTEST)/reset_x/rtl/dpc_moment_queue.sv
 	RESET_X_BUILD=$(SELFTEST)/reset_x $(EXPECT_FAIL) $(SELFTEST)/reset_x.log "^FAIL mom_valid unknown" \
 	  scripts/reset_x_sim.sh $(SELFTEST)/reset_x/rtl
 
