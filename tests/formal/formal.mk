@@ -17,13 +17,15 @@ formal-survivors: $(FORMAL_MUTANTS)/dpc_registers_mutant.sv $(FORMAL_MUTANTS)/dp
 	$(RUN_SBY) --prefix $(FORMAL)/step_busy tests/formal/step_busy.sby two_units
 	$(RUN_SBY) --prefix $(FORMAL)/step_busy tests/formal/step_busy.sby three_units
 
-# bad inputs: the spacing rule dropped, and tiles started at any time
+# bad inputs: the spacing rule dropped, and tiles started at any time.
+# They have a prefix of their own, because sby keeps one status database
+# for each prefix and the proofs above may run at the same time.
 formal-survivors-selftest: $(FORMAL_MUTANTS)/dpc_registers_mutant.sv $(FORMAL_MUTANTS)/dpc_pass_sequencer_mutant.sv
 	@mkdir -p $(FORMAL)/selftest
 	scripts/selftest/expect_fail.sh $(FORMAL)/selftest/no_spacing.log "Assert failed in mask_index_miter: output_check" \
-	  $(RUN_SBY) --prefix $(FORMAL)/mask_index tests/formal/mask_index.sby no_spacing
+	  $(RUN_SBY) --prefix $(FORMAL)/selftest/mask_index tests/formal/mask_index.sby no_spacing
 	scripts/selftest/expect_fail.sh $(FORMAL)/selftest/free_start.log "Assert failed in step_busy_miter: output_check" \
-	  $(RUN_SBY) --prefix $(FORMAL)/step_busy tests/formal/step_busy.sby free_start
+	  $(RUN_SBY) --prefix $(FORMAL)/selftest/step_busy tests/formal/step_busy.sby free_start
 
 # mutant 95: the accepted mask data write no longer holds off the address increment
 $(FORMAL_MUTANTS)/dpc_registers_mutant.sv: rtl/dpc_registers.sv tests/formal/formal.mk
