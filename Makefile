@@ -178,8 +178,12 @@ ci-flow: checks early scan-sim check-selftest
 
 ci: ci-function model-test reset-x formal-survivors formal-survivors-selftest ci-flow
 
+# the function checks read only the sources, so make -j runs them beside
+# the flow, and their cores and the flow's THREADS add up to the 15 of a
+# CI machine
+CI_SIGNOFF_JOBS ?= 7
 ci-function:
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff_function
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff_function
 
 model-test:
 	$(MAKE) -C model
