@@ -24,8 +24,9 @@ ROUTE_SETUP_MARGIN_PS ?= 10
 # the router's iterations are capped so that a database is written in
 # bounded time. Run D2 stopped in its seventh iteration with DRT-0206
 # (checkConnectivity) on six nets at a mask bank's pins, after 1 h 43 min
-# for the first six, so the router stops after iteration 5 and the
-# markers that are left are DRC misses.
+# for the first six. At 6 the router's last iteration is numbered 6
+# (run D9 ran iterations 0 to 6 without DRT-0206), and the markers that
+# are left are DRC misses.
 ROUTE_ITERATIONS ?= 6
 # the detailed router's result depends on its thread count, so it is pinned
 ROUTE_THREADS := 12

@@ -136,6 +136,11 @@ L6     clone stage, sign-off 1.6d       rtl check      n/a       n/a          n/
                                             only
 R8     K4, S2's chain order, slew           global route   -2.5      -4.8         +7.1/-4.0    0         n/a    20,229      `R8`_
        repair 25% below the limit
+D9     R8                                   detailed       -15.8     -147.2       -9.9         n/a       97     n/a         `D9`_
+                                            route          (extr.)                (extr.)
+E6     the ECO route restarted after        ECO probe      n/a       n/a          n/a          n/a       0      n/a         `E6`_
+       DRT-1231, on the flow's example
+       block
 Q3     D7, finished without ECO             whole          +4.5      0.0          -29.9 (SS)   n/a       1      20,214      `Q3`_
                                             sign-off run
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
@@ -183,6 +188,8 @@ Records
 * `K1`_, `K2`_, `K3`_, `K4`_: a shorter clock tree
 * `R8`_: the K4 tree, the chains ordered along it and the slew margin, at global route
 * `L6`_: the rtl check under sign-off 1.6d
+* `D9`_: the route of R8
+* `E6`_: the ECO route restarted after DRT-1231
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -227,3 +234,5 @@ Records
 .. _K4: K4.rst
 .. _R8: R8.rst
 .. _L6: L6.rst
+.. _D9: D9.rst
+.. _E6: E6.rst
