@@ -327,21 +327,22 @@ hold                    -29.9 ps at SS, -26.8 ps at TT,       Q3    the ECO stag
                         -26.6 ps at FF (113 endpoints)              wires (E4), but its router stopped with
                                                                     DRT-1231; the chains ordered along the
                                                                     tree leave -4.0 ps at FF at global route
-                                                                    (R8), not yet routed
+                                                                    (R8) and -9.9 ps on D9's extracted wires,
+                                                                    before the ECO stage
 slew                    689 pins over 320 ps at SS (worst     Q3    as for hold
                         508 ps), 14 at TT, 3 at FF
 router marker           1 V3 cut spacing marker on a line     Q3    one of the 9 markers that the router left
-                        store clock net at (132.885, 60.804)        after iteration 5 of D7
-                        um
+                        store clock net at (132.885, 60.804)        after iteration 5 of D7; D9 left 97, 88 of
+                        um                                          them in one square of the line store
 rtl check               117 of 12,627 registers differ        Q3    taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's
                                                                     clone check pass
 core_clk skew at SS     87.6 ps and 398.7 ps of mean          K4    the wide gate subtrees spread their own
                         insertion, against the tree budget's        registers over 30 to 45 ps, and the other
                         22 ps and 300 ps                            groups are padded up to them
-ECO stage               DRT-1231 on two register D pins in    E4    the router kept the old wires without a
-                        the router's first iteration                violation, and why the pins have no access
-                                                                    point has not been read
+ECO stage               DRT-1231 on two register D pins in    E4    the stage now strips the named nets and
+                        the router's first iteration                routes again (E6), shown on the flow's
+                                                                    example block only
 ======================  ====================================  ====  ============================================
 
 Not checked
