@@ -43,4 +43,12 @@ before its repair, gave over the SS, TT and FF corners:
 
 against -2.5 ps of setup and -4.0 ps of hold at R8's global route. The index gives these
 figures in its SS columns, though they are the worst over the three corners. The worst
-paths were not read. No whole sign-off run was made on D9.
+paths were not read. The stage's repair (``11_eco_placed.odb``) then touched 238 nets,
+removed 115 wires and gave, on the extracted wires with the new nets estimated:
+
+.. code-block:: text
+
+   worst slack max 5.5
+   worst slack min 5.0
+
+The ECO route of those nets was not run, and no whole sign-off run was made on D9.
