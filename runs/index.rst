@@ -132,7 +132,7 @@ K3     K2, groups padded to the 98th        clock tree     -14.0     -26.6      
        percentile
 K4     K2, ring_clk chains on their         clock tree     -0.6      -1.2         +2.3 (both)  n/a       n/a    20,220      `K4`_
        own leaves
-L6     clone stage, sign-off 1.6d       rtl check      n/a       n/a          n/a          n/a       n/a    n/a         `L6`_
+L6     clone stage, sign-off 1.6d           rtl check      n/a       n/a          n/a          n/a       n/a    n/a         `L6`_
                                             only
 R8     K4, S2's chain order, slew           global route   -2.5      -4.8         +7.1/-4.0    0         n/a    20,229      `R8`_
        repair 25% below the limit
