@@ -8,9 +8,6 @@ foreach corner {SS TT FF} {
   }
 }
 source $::env(SET_RC_TCL)
-set ::flow_scan_free 1
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 # the clock tree buffers keep the padding that cts.tcl gave them
 set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 8 -right 8
@@ -31,6 +28,15 @@ estimate_parasitics -placement
 foreach corner {SS TT FF} {
   read_spef -corner $corner $::env(BUILD_DIR)/10_route.spef
 }
+
+# constraints
+# The SDC is read after the SPEF, as the sign-off reads it, because its
+# port budgets take their reference register at read time. Read before
+# the parasitics, it took one 20 ps later than the mean of route D9's
+# extracted clock arrivals, which cost the mom_ready paths 20 ps (run T1).
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

@@ -97,9 +97,6 @@ foreach corner {SS TT FF} {
   }
 }
 source $::env(SET_RC_TCL)
-set ::flow_scan_free 1
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 source flow/via_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -107,6 +104,10 @@ write_spef $::env(BUILD_DIR)/11_eco.spef
 foreach corner {SS TT FF} {
   read_spef -corner $corner $::env(BUILD_DIR)/11_eco.spef
 }
+# the SDC follows the SPEF, as in eco.tcl
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
 puts "eco: after the route"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
