@@ -143,6 +143,9 @@ E6     the ECO route restarted after        ECO probe      n/a       n/a        
        block
 Q3     D7, finished without ECO             whole          +4.5      0.0          -29.9 (SS)   n/a       1      20,214      `Q3`_
                                             sign-off run
+T1     R8's scan order, hold margin 11 ps   global route,  -65.9     -6,883       -34.1/-41.4  0         n/a    20,341      `T1`_
+       (D9's paths read against their       failed (setup
+       estimate)                            floor)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -190,6 +193,7 @@ Records
 * `L6`_: the rtl check under sign-off 1.6d
 * `D9`_: the route of R8
 * `E6`_: the ECO route restarted after DRT-1231
+* `T1`_: setup and hold of route D9 against its global-route estimate
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -236,3 +240,4 @@ Records
 .. _L6: L6.rst
 .. _D9: D9.rst
 .. _E6: E6.rst
+.. _T1: T1.rst
