@@ -121,7 +121,18 @@ same routed database gives:
    routedlate TT: setup 101.9 hold 6.0
    routedlate FF: setup 147.7 hold -9.9
 
-so D9 meets setup at every corner (worst a line-store clock gate enable,
+and a session with only SS and FF (as global route loads them) and the SDC read first,
+as before, gives:
+
+.. code-block:: text
+
+   routed2 SS: setup 1.9 hold 10.0
+   routed2 FF: setup 151.6 hold -9.9
+
+The reference register is the one nearest the mean over every loaded corner, so TT can
+change which one it is (the two-corner session's register was not read). The port
+paths' setup thus rests on the session more than on the wires. With the SDC after the
+SPEF, D9 meets setup at every corner (worst a line-store clock gate enable,
 ``g_line[0].g_point[22].u_gate.u_icg/ENA``, then ``tail_data[43]`` at +6.3 ps), and only
 hold at FF misses. Outside the ``tail_data`` registers no setup endpoint within 40 ps lost
 more than 8.8 ps to routing (the moment record's ``mom_data`` registers and another
@@ -199,8 +210,9 @@ What was not run
 
 No detailed route or ECO route was run. The ECO repair was not run with the SDC after
 the SPEF. The estimated side is one new global route of R8's database, not R8's own
-estimate, and whether the difference between the two comes from the reroute or from the
-TT corner was not tested. The clock branches' routed layers were not read, so why the
+estimate. Its register-to-register paths differ from R8's by the reroute or by the TT
+corner, which the two-corner session above shows to move only the port budgets' reference
+on D9, but the two-corner estimate was not rebuilt. The clock branches' routed layers were not read, so why the
 router lays the chain and split leaves' input wires slower than the estimate is open.
 Neither a change of ``flow/clock_split.tcl``, a hold margin between 5 and 11 ps, a margin
 for the FF corner alone, nor the SDC after the parasitics in the other stages that read
