@@ -42,8 +42,10 @@ before its repair, gave over the SS, TT and FF corners:
    tns min -34.7
 
 against -2.5 ps of setup and -4.0 ps of hold at R8's global route. The index gives these
-figures in its SS columns, though they are the worst over the three corners. The worst
-paths were not read. The stage's repair (``11_eco_placed.odb``) then touched 238 nets,
+figures in its SS columns, though they are the worst over the three corners. Run T1 read
+the worst paths. The setup misses were the ECO session's own, because it read the SDC
+before the SPEF and the port budgets took a late reference register, and the sign-off
+run Q4 meets setup at every corner on the same wires. The stage's repair (``11_eco_placed.odb``) then touched 238 nets,
 removed 115 wires and gave, on the extracted wires with the new nets estimated:
 
 .. code-block:: text

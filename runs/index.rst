@@ -141,11 +141,17 @@ D9     R8                                   detailed       -15.8     -147.2     
 E6     the ECO route restarted after        ECO probe      n/a       n/a          n/a          n/a       0      n/a         `E6`_
        DRT-1231, on the flow's example
        block
+E7     D9's ECO repair                      ECO route,     n/a       n/a          n/a          n/a       1,305  n/a         `E7`_
+                                            stopped in
+                                            iteration 2
 Q3     D7, finished without ECO             whole          +4.5      0.0          -29.9 (SS)   n/a       1      20,214      `Q3`_
                                             sign-off run
 T1     R8's scan order, hold margin 11 ps   global route,  -65.9     -6,883       -34.1/-41.4  0         n/a    20,341      `T1`_
        (D9's paths read against their       failed (setup
        estimate)                            floor)
+H1     R8's tree, read multiplexer cells    global route   -13.4     -44.9        +3.0/-8.7    0         n/a    20,246      `H1`_
+       padded by 3 sites
+H2     H1 with 2 sites of padding           global route   -16.9     -151.8       +3.9/-14.8   0         n/a    20,232      `H1`_
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -193,7 +199,9 @@ Records
 * `L6`_: the rtl check under sign-off 1.6d
 * `D9`_: the route of R8
 * `E6`_: the ECO route restarted after DRT-1231
+* `E7`_: the ECO route on D9
 * `T1`_: setup and hold of route D9 against its global-route estimate
+* `H1`_: H1 and H2, D9's marker square and the padded read multiplexers
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -240,4 +248,6 @@ Records
 .. _L6: L6.rst
 .. _D9: D9.rst
 .. _E6: E6.rst
+.. _E7: E7.rst
 .. _T1: T1.rst
+.. _H1: H1.rst
