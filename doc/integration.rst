@@ -9,7 +9,8 @@ its ports is given in the Varde-DPC interface, and the ring protocol and the reg
 are described there in sections Control ring and Registers.
 
 Every figure below names the run that made it in the run records. The latest whole
-sign-off run is Q3, on route D7 and the build of commit e24db4e. The SRAM macros have
+sign-off run is Q4 (and Q5, the same run after the open items were listed), on route
+D9 finished without the ECO stage and the build of commit 93055f5. The SRAM macros have
 typical-only timing views and an assumed power, so the timing, power and IR figures are
 estimates, and they are marked as such below.
 
@@ -22,15 +23,15 @@ Varde-DPC specification, section Floorplan. The origin is the lower-left corner 
 ==================================  ===========================  ======
 Item                                Value                        Run
 ==================================  ===========================  ======
-die                                 224.64 x 151.20 um           Q3
-die area                            33,966 um2 (33,965.6)        Q3
-core                                220.32 x 146.88 um           Q3
-core area                           32,361 um2 (32,360.6)        Q3
-core margin, every side             2.16 um                      Q3
-placed cells                        72,284                       Q3
-standard-cell area                  11,436 um2                   Q3
-macro area (LEF outlines)           8,778 um2                    Q3
-utilization, start and placed       56.2% and 59.8%              Q3
+die                                 224.64 x 151.20 um           Q4
+die area                            33,966 um2 (33,965.6)        Q4
+core                                220.32 x 146.88 um           Q4
+core area                           32,361 um2 (32,360.6)        Q4
+core margin, every side             2.16 um                      Q4
+placed cells                        70,531                       Q4
+standard-cell area                  11,323 um2                   Q4
+macro area (LEF outlines)           8,778 um2                    Q4
+utilization, start and placed       56.2% and 59.8%              Q4
 ==================================  ===========================  ======
 
 The macros are placed by ``flow/floorplan.py`` at fixed places. Their origins, as the
@@ -127,7 +128,7 @@ ring_clk    north  10,000 ps     10,000 ps     170.5 to 182.3,  94.9 to 102.8,  
 ``ring_clk`` is asynchronous to ``core_clk``. Both clocks take 30 ps of setup and 8 ps of
 hold uncertainty, with a 5% derate on cells and nets and 10% on the SRAM macros. Setup
 is met at SS (0.63 V, 100 C) and hold is checked at SS, TT and FF. The clock pins of the
-registers read at most 58.0 ps of slew at TT against the 60 ps limit (Q3). The core_clk
+registers read at most 55.4 ps of slew at TT against the 60 ps limit (Q4). The core_clk
 skew of 87.6 ps at SS (K4) misses the specification's clock tree budget of 22 ps (see Open
 items).
 
@@ -170,10 +171,11 @@ the port paths alone is kept in the run records. The figures are estimates.
 =================================  =============  =============  =============  ======
 Check                              SS             TT             FF             Run
 =================================  =============  =============  =============  ======
-setup                              +4.5 ps        met            met            Q3
-hold                               -29.9 ps       -26.8 ps       -26.6 ps       Q3
-                                   (3 endpoints)  (26)           (113)
-pins over the 320 ps slew limit    689            14             3              Q3
+setup                              +5.5 ps        +101.5 ps      +147.6 ps      Q4
+hold                               +10.0 ps       +6.0 ps        -9.9 ps (9     Q4
+                                                                 endpoints)
+pins over the 320 ps slew limit    26             21             42             Q4
+core_clk port skew                 51.4 ps        38.3 ps        32.7 ps        Q4
 =================================  =============  =============  =============  ======
 
 Resets
@@ -238,7 +240,7 @@ after a shift                              both resets, then both tables reloade
 ``scan_en`` changes only between shift and capture, which the tester must space by one
 100 MHz cycle. The flow buffers its tree into both domains against a 9 ns bound without
 a hold check on that spacing. Capture with ``scan_en`` low is timed by the ``func``
-mode. The scan shift simulation of all eight chains passed on the final netlist of Q3.
+mode. The scan shift simulation of all eight chains passed on the final netlist of Q4.
 Shifting, the tables and the test mode are described in the Varde-DPC interface, section
 Test mode.
 
@@ -254,24 +256,23 @@ Both figures are estimates.
 =====================================  ===================  ======
 Figure                                 Value                Run
 =====================================  ===================  ======
-power, workload at TT                  63.0 mW              Q3
-static IR drop, VDD                    1.69%                Q3
-static IR drop, VSS                    1.84%                Q3
-worst drop, VDD and VSS                11.8 and 12.9 mV     Q2
+power, workload at TT                  63.2 mW              Q4
+static IR drop, VDD                    1.79%                Q4
+static IR drop, VSS                    1.85%                Q4
+worst drop, VDD and VSS                12.5 and 12.9 mV     Q4
 =====================================  ===================  ======
 
-Q2 and Q3 read the same drop on both rails. The specification allows 3% per rail, and
-the drops of the block and of the chip's grid add. The block uses 56% of the limit on
-VDD and 61% on VSS, so the chip's grid up to the M9 straps must stay within 1.31% of the
-supply on VDD and 1.16% on VSS.
+The specification allows 3% per rail, and the drops of the block and of the chip's grid
+add. The block uses 60% of the limit on VDD and 62% on VSS, so the chip's grid up to the
+M9 straps must stay within 1.21% of the supply on VDD and 1.15% on VSS.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the finished database (``final.odb``) into the
 ``views`` folder of the build, ``build/varde_dpc/views`` by default, and builds the GDS
-first. The latest set that reached the sign-off was made from D7's database for Q3,
-before the per-mode constraints and the clone list were added to the views.
+first. The latest set that reached the sign-off was made from D9's database, finished
+without the ECO stage, for Q4, with both modes' constraints and the clone list.
 
 ====================  ================================  ======  ======  ====================================
 View                  File                              Corner  Mode    Rests on
@@ -311,38 +312,40 @@ each copy, with the sinks that it drives and its worst setup slack at SS before 
 cloning (``4_gplace.odb``), after it (``5_clone.odb``), both on placement parasitics with
 ideal clocks, and on the final database with the SS SPEF and propagated clocks. No
 core_clk register but the reset synchronizer stages drives more than 32 sinks after
-placement (``scripts/check_fanout.py``, 32 at most in P10). The clone check on Q3's
+placement (``scripts/check_fanout.py``, 32 at most in P10). The clone check on Q4's
 database counts 379 copies.
 
 Open items
 ----------
 
-The block is not signed off. The first five items stand in ``signoff/pending`` with
+The block is not signed off. The first seven items stand in ``signoff/pending`` with
 these figures, and the last one is open in the flow.
 
 ======================  ====================================  ====  ============================================
 Item                    Latest figure                         Run   Reason
 ======================  ====================================  ====  ============================================
-hold                    -29.9 ps at SS, -26.8 ps at TT,       Q3    the ECO stage repaired it on the extracted
-                        -26.6 ps at FF (113 endpoints)              wires (E4), but its router stopped with
-                                                                    DRT-1231; the chains ordered along the
-                                                                    tree leave -4.0 ps at FF at global route
-                                                                    (R8) and -9.9 ps on D9's extracted wires,
-                                                                    before the ECO stage
-slew                    689 pins over 320 ps at SS (worst     Q3    as for hold
-                        508 ps), 14 at TT, 3 at FF
-router marker           1 V3 cut spacing marker on a line     Q3    one of the 9 markers that the router left
-                        store clock net at (132.885, 60.804)        after iteration 5 of D7; D9 left 97, 88 of
-                        um                                          them in one square of the line store
-rtl check               117 of 12,627 registers differ        Q3    taken as the check's own fault from the
+router markers          85 rule markers and 16 shorts, all    Q4    the read multiplexers of bit 2 of the
+                        in about 3 x 9 um of the line store         butterfly's read ports stack across an M5
+                        near (132, 68) um                           strap pair, packed by the slew repair at
+                                                                    global route (H1)
+LVS shorts              13, in the same square                Q4    as for the router markers
+hold                    -9.9 ps at FF (9 endpoints)           Q4    the capture registers sit behind the line
+                                                                    store's chain and split clock buffers,
+                                                                    whose routed input wires are slower than
+                                                                    estimated (T1)
+slew                    26 pins over 320 ps at SS (worst      Q4    the ECO stage's repair was not routed (E7)
+                        355 ps), 21 at TT, 42 at FF
+core_clk port skew      51.4 ps at SS against 50 ps (2 of     Q4    the line store's gate subtrees end late,
+                        417 port registers)                         as for the core_clk skew
+rtl check               117 of 12,627 registers differ        Q4    taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's
                                                                     clone check pass
 core_clk skew at SS     87.6 ps and 398.7 ps of mean          K4    the wide gate subtrees spread their own
                         insertion, against the tree budget's        registers over 30 to 45 ps, and the other
                         22 ps and 300 ps                            groups are padded up to them
-ECO stage               DRT-1231 on two register D pins in    E4    the stage now strips the named nets and
-                        the router's first iteration                routes again (E6), shown on the flow's
-                                                                    example block only
+ECO stage               its route on D9 took 46 and 43 min    E7    the router's iterations cover the whole
+                        for two iterations and stopped with         die, and its pin access covers only the
+                        DRT-1231 on an untouched pin                new and resized cells
 ======================  ====================================  ====  ============================================
 
 Not checked
@@ -351,7 +354,7 @@ Not checked
 ==========================================  ========================================================
 Item                                        Reason
 ==========================================  ========================================================
-DRC outside 74 of 368 windows (Q3)          the sign-off command draws the windows that it checks
+DRC outside 74 of 368 windows (Q4)          the sign-off command draws the windows that it checks
 SRAM layout, DRC and LVS inside the macros  the kit has no layout for the fakeram macros, which stay
                                             black boxes in the GDS
 SRAM timing at SS and FF                    the macros have typical-only views, derated by 10%, so

@@ -152,6 +152,8 @@ T1     R8's scan order, hold margin 11 ps   global route,  -65.9     -6,883     
 H1     R8's tree, read multiplexer cells    global route   -13.4     -44.9        +3.0/-8.7    0         n/a    20,246      `H1`_
        padded by 3 sites
 H2     H1 with 2 sites of padding           global route   -16.9     -151.8       +3.9/-14.8   0         n/a    20,232      `H1`_
+Q4     D9, finished without ECO             whole          +5.5      0.0          +10.0/-9.9   n/a       85     20,101      `Q4`_
+                                            sign-off run
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -202,6 +204,7 @@ Records
 * `E7`_: the ECO route on D9
 * `T1`_: setup and hold of route D9 against its global-route estimate
 * `H1`_: H1 and H2, D9's marker square and the padded read multiplexers
+* `Q4`_: Q4 and Q5, whole sign-off runs on D9
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -251,3 +254,4 @@ Records
 .. _E7: E7.rst
 .. _T1: T1.rst
 .. _H1: H1.rst
+.. _Q4: Q4.rst
