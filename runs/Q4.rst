@@ -14,7 +14,13 @@ and then the project's checks. Q4 ended
 because routing, the lvs shorts and one port skew item had no row in
 ``signoff/pending``. Those rows were added and the slack and electrical rows renewed
 with Q4's figures (commit e09b593), and the whole run was made again on the same build
-as Q5.
+as Q5 (3,543 s), which gave Q4's figures and ended
+
+.. code-block:: text
+
+   SIGNOFF OPEN varde_dpc (not signed off): 22 passed; open: rtl, routing, lvs, slack, clocks, electrical
+
+so every check that fails stands under a row of the pending list.
 
 ==========================================  ================================================
 Check                                       Q4 result

@@ -154,6 +154,9 @@ H1     R8's tree, read multiplexer cells    global route   -13.4     -44.9      
 H2     H1 with 2 sites of padding           global route   -16.9     -151.8       +3.9/-14.8   0         n/a    20,232      `H1`_
 Q4     D9, finished without ECO             whole          +5.5      0.0          +10.0/-9.9   n/a       85     20,101      `Q4`_
                                             sign-off run
+Q5     Q4 with its open items listed        whole          +5.5      0.0          +10.0/-9.9   n/a       85     20,101      `Q4`_
+                                            sign-off run,
+                                            OPEN
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
