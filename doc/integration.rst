@@ -345,7 +345,9 @@ core_clk skew at SS     87.6 ps and 398.7 ps of mean          K4    the wide gat
                         22 ps and 300 ps                            groups are padded up to them
 ECO stage               its route on D9 took 46 and 43 min    E7    the router's iterations cover the whole
                         for two iterations and stopped with         die, and its pin access covers only the
-                        DRT-1231 on an untouched pin                new and resized cells
+                        DRT-1231 on an untouched pin; with          new and resized cells; held nets did not
+                        the far nets held, 40 min and 9,700   E8    lighten the iterations
+                        markers for its first
 ======================  ====================================  ====  ============================================
 
 Not checked

@@ -157,6 +157,9 @@ Q4     D9, finished without ECO             whole          +5.5      0.0        
 Q5     Q4 with its open items listed        whole          +5.5      0.0          +10.0/-9.9   n/a       85     20,101      `Q4`_
                                             sign-off run,
                                             OPEN
+E8     D9's ECO repair, SDC after SPEF,     ECO route,     +5.5      0.0          +5.0         n/a       9,700  n/a         `E8`_
+       far nets held                        stopped in     (extr.)                (extr.)
+                                            iteration 1
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -208,6 +211,7 @@ Records
 * `T1`_: setup and hold of route D9 against its global-route estimate
 * `H1`_: H1 and H2, D9's marker square and the padded read multiplexers
 * `Q4`_: Q4 and Q5, whole sign-off runs on D9
+* `E8`_: the ECO route with the far nets held
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -255,6 +259,7 @@ Records
 .. _D9: D9.rst
 .. _E6: E6.rst
 .. _E7: E7.rst
+.. _E8: E8.rst
 .. _T1: T1.rst
 .. _H1: H1.rst
 .. _Q4: Q4.rst
