@@ -56,7 +56,7 @@ Two traps were met and mended on the way:
 * ``openroad -python`` runs every command on one thread whatever ``-threads`` says
   (``ord::thread_count`` reads 1). Pin access took 56 min 49 s on one thread and
   4 min 30 s after ``set_thread_count 12``. The flow's own Python stages
-  (``flow/clone.py``, ``flow/scan_order.py``) are single-threaded in the same way.
+  (``flow/clone.py``, ``flow/scan_order.py``) do not set the thread count either.
 
 On D9 the held run did not pay:
 
