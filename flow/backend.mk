@@ -21,6 +21,9 @@ ROUTE_SETUP_FLOOR_PS ?= -50
 # repair of run S2's state found 4,963 endpoints to mend (170 at 5 ps)
 ROUTE_HOLD_MARGIN_PS ?= 5
 ROUTE_SETUP_MARGIN_PS ?= 10
+# sites of padding on each side of the line store's read multiplexer
+# cells from global route on (run H1)
+READ_MUX_PADDING ?= 3
 # the router's iterations are capped so that a database is written in
 # bounded time. Run D2 stopped in its seventh iteration with DRT-0206
 # (checkConnectivity) on six nets at a mask bank's pins, after 1 h 43 min
@@ -30,7 +33,7 @@ ROUTE_SETUP_MARGIN_PS ?= 10
 ROUTE_ITERATIONS ?= 6
 # the detailed router's result depends on its thread count, so it is pinned
 ROUTE_THREADS := 12
-export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS ROUTE_ITERATIONS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS READ_MUX_PADDING ROUTE_ITERATIONS
 
 # the ECO stage repairs slew, setup and hold on the routed database's
 # extracted timing and routes the new and stripped nets; it is the
@@ -77,7 +80,7 @@ $(BUILD)/stamps/cts: $(BUILD)/7_dplace.odb FORCE
 $(BUILD)/stamps/scan_order: $(BUILD)/8_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/8_cts.odb flow/scan_order.py flow/netlist.py flow/load.tcl $(FUNC_SDC) -- $(SCAN_CHAINS) $(SCAN_STEP_SS_PS) $(SCAN_STEP_FF_PS) $(SCAN_STEP_PENALTY_UM)
 $(BUILD)/stamps/groute: $(BUILD)/8_scan_order.odb FORCE
-	@$(STAMP) $@ $(BUILD)/8_scan_order.odb flow/global_route.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_MARGIN_PS) $(ROUTE_SETUP_MARGIN_PS)
+	@$(STAMP) $@ $(BUILD)/8_scan_order.odb flow/global_route.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_MARGIN_PS) $(ROUTE_SETUP_MARGIN_PS) $(READ_MUX_PADDING)
 $(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/9_grt.odb flow/detail_route.tcl -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
 $(BUILD)/stamps/extract: $(BUILD)/10_route.odb FORCE

@@ -14,6 +14,50 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the clock tree buffers keep the padding that cts.tcl gave them
 set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 8 -right 8
 
+# read multiplexer padding
+# each bit of the butterfly's two line store read ports is a 64-input
+# AND-OR tree of about 43 cells, and the two trees of one bit share their
+# inputs, so they gather on one spot. The repair buffers of this stage
+# packed bit 2's pair under an M5 strap pair in run R8, and route D9
+# left all of its 97 markers there. The trees' cells keep
+# READ_MUX_PADDING free sites on each side from here on, which every
+# legalization of the stage honours.
+set block [ord::get_db_block]
+set read_mux {}
+foreach net [$block getNets] {
+  if {![regexp {^u_integrator\.g_unit\\\[\d+\\\]\.u_butterfly\.(upper|lower)_data\\\[\d+\\\]$} [$net getName]]} {
+    continue
+  }
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal] || [$master isSequential] || [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        continue
+      }
+      lappend read_mux [$inst getName]
+      # a tree's own nets have one load; the select and data nets that
+      # feed it have more
+      foreach input [$inst getITerms] {
+        set above [$input getNet]
+        if {[$input isInputSignal] && $above ne "NULL" && [llength [$above getITerms]] == 2} {
+          lappend frontier $above
+        }
+      }
+    }
+  }
+}
+if {![llength $read_mux]} {
+  error "no cells found in the line store read multiplexers"
+}
+set padding $::env(READ_MUX_PADDING)
+set_placement_padding -instances [get_cells $read_mux] -left $padding -right $padding
+puts "read multiplexers: [llength $read_mux] cells padded by $padding sites"
+detailed_placement
+
 # layers
 # M1 carries the rails and the cell pins and is reached by vias only,
 # and M8 and M9 carry the supply straps
