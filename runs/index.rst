@@ -143,6 +143,9 @@ E6     the ECO route restarted after        ECO probe      n/a       n/a        
        block
 Q3     D7, finished without ECO             whole          +4.5      0.0          -29.9 (SS)   n/a       1      20,214      `Q3`_
                                             sign-off run
+H1     R8's tree, read multiplexer cells    global route   -13.4     -44.9        +3.0/-8.7    0         n/a    20,246      `H1`_
+       padded by 3 sites
+H2     H1 with 2 sites of padding           global route   -16.9     -151.8       +3.9/-14.8   0         n/a    20,232      `H1`_
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -190,6 +193,7 @@ Records
 * `L6`_: the rtl check under sign-off 1.6d
 * `D9`_: the route of R8
 * `E6`_: the ECO route restarted after DRT-1231
+* `H1`_: H1 and H2, D9's marker square and the padded read multiplexers
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -236,3 +240,4 @@ Records
 .. _L6: L6.rst
 .. _D9: D9.rst
 .. _E6: E6.rst
+.. _H1: H1.rst
