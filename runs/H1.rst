@@ -30,7 +30,8 @@ Cause
 -----
 
 Each bit of each butterfly read port (``u_butterfly.upper_data[b]``, ``lower_data[b]``)
-is a one-hot AND-OR tree of 43 cells (32 OA22x2, ten AND4x1 and a NAND2x1) over bit b
+is a one-hot AND-OR tree of about 43 cells (for bit 2, 32 OA22x2, ten AND4x1 and a
+NAND2x1) over bit b
 of the 64 compute registers and the port's 64 select lines, 2,751 cells for the 64
 trees. The two trees of one bit read the same registers, so the placer sets them on one
 spot. Bit 2's pair sits across the M5 strap pair at x 132.000 to 132.120 um (VSS) and
@@ -64,9 +65,8 @@ global route, which D7 routed, had 0.64 and 22.5 there. R8's slew repair, aimed 
 below the limit, inserted 1,078 buffers in 472 nets in its first round (R7's inserted
 131) and 67 in its last, and 23 of them stand in the 10 um square: 18 on the select
 lines of the read multiplexers, four on the transfer buffer's swap lines and one on a
-scan link. The
-legalization after each repair round pushed bit 2's trees together, and the bin ended
-with 0.94 of cell area and 32.4 signal pins per um2, the most of the core's 4,656 bins
+scan link. The legalization after each repair round pushed bit 2's trees together, and
+the bin ended with 0.94 of cell area and 32.4 signal pins per um2, the most of the core's 4,656 bins
 (median 12.4, 99th percentile 18.4, next bin 27.6). The global router had no overflow,
 but used 97% of M2, 93% of M3, 91% of M4 and 93% of M5 in that bin, third of all bins
 over M2 to M5 (usage includes the 25% held back and the supply's blockages).
