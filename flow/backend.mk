@@ -22,8 +22,9 @@ ROUTE_SETUP_FLOOR_PS ?= -50
 ROUTE_HOLD_MARGIN_PS ?= 5
 ROUTE_SETUP_MARGIN_PS ?= 10
 # sites of padding on each side of the line store's read multiplexer
-# cells from global route on (run H1)
-READ_MUX_PADDING ?= 3
+# cells from global route on. It is off, because three sites cost 11 ps
+# of setup at global route and have not been routed (run H1).
+READ_MUX_PADDING ?= 0
 # the router's iterations are capped so that a database is written in
 # bounded time. Run D2 stopped in its seventh iteration with DRT-0206
 # (checkConnectivity) on six nets at a mask bank's pins, after 1 h 43 min
@@ -62,7 +63,7 @@ VIEWS_DIR := $(BUILD)/views
 CLOCK_SKEW_LIMIT_PS ?= 22
 CLOCK_INSERTION_LIMIT_PS ?= 300
 
-.PHONY: cts scan-order groute route eco finish gds views check-clock route-picture backend signoff
+.PHONY: cts scan-order groute route eco finish gds views check-clock route-picture marker-picture backend signoff
 
 backend: gds views route-picture check-clock
 
@@ -206,6 +207,11 @@ route-picture: $(BUILD)/reports/route.png
 
 $(BUILD)/reports/route.png: $(BUILD)/final.gds flow/route_picture.py
 	$(PYTHON) flow/route_picture.py $(BUILD)/final.gds $@
+
+# window of the route with its markers (runs/H1_square.png is D9's)
+MARKER_WINDOW ?= 129.6 65.8 135.0 71.6
+marker-picture: $(BUILD)/10_route.odb flow/marker_picture.py
+	$(RUN_PYTHON) flow/marker_picture.py $(BUILD)/10_route.odb $(BUILD)/reports/route_drc.rpt $(MARKER_WINDOW) $(BUILD)/reports/markers.png
 
 # a script of one's own in the flow's environment, for analysis
 # (make openroad-script SCRIPT=path)

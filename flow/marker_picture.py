@@ -5,14 +5,9 @@ import klayout.db as kdb
 import klayout.lay as lay
 import odb
 
-# Picture of one window of a routed database with the detailed router's
-# markers, for a run record. Run under openroad -python:
-#   marker_picture.py DB DRC_REPORT X0 Y0 X1 Y1 PNG   (window in um)
-# Cells are framed in black and filled by kind: read multiplexer trees
-# yellow, clock tree cells purple, repair buffers cyan, others white.
-# Clock wires are drawn in magenta, the supply's M3 to M6 shapes and vias
-# hatched in dark olive and the markers as thick black frames of at least
-# 0.1 um. Signal wires are left out, because they hide the cells.
+# window of a routed database with the router's markers, for a run
+# record (make marker-picture). Signal wires are left out, because they
+# hide the cells.
 db_path, report_path = sys.argv[1:3]
 x0, y0, x1, y1 = (float(value) for value in sys.argv[3:7])
 png_path = sys.argv[7]

@@ -74,9 +74,10 @@ over M2 to M5 (usage includes the 25% held back and the supply's blockages).
 Fix
 ---
 
-The global route stage now pads every cell of the read multiplexer trees by
-``READ_MUX_PADDING`` sites on each side (3, 0.16 um) and legalizes before its first
-route, and each legalization after a repair round keeps that padding. The trees are
+With ``READ_MUX_PADDING`` above zero, the global route stage pads every cell of the
+read multiplexer trees by that many sites on each side (three sites are 0.16 um) and
+legalizes before its first route, and each legalization after a repair round keeps that
+padding. The trees are
 found from the butterfly's read data nets through nets of one load, and the stage stops
 if it finds none. The tree buffers keep their eight sites.
 
@@ -139,9 +140,8 @@ M5, and the stage ends 11 to 14 ps worse in setup and 5 to 11 ps worse in hold a
 than R8. With three sites bit 2's trees stay centred on the strap pair but spread (23 and
 17 of their cells within 2 um of each tree's median in R8, 18 and 11 in H1), and the
 core's highest usage now lies 4 um south on the same pair (0.943 at x 131.76, y 62.64 um).
-Three sites stay the flow's setting on this branch because they relieve the square the
-most, but the change is not ready for the main flow: it is judged only at global route,
-and the timing it costs there has not been given back.
+The flow keeps ``READ_MUX_PADDING`` at 0, so the padding is off, because it is judged
+only at global route and the timing that it costs there has not been won back.
 
 Not run
 -------
