@@ -25,6 +25,20 @@ ROUTE_SETUP_MARGIN_PS ?= 10
 # cells from global route on. It is off, because three sites cost 11 ps
 # of setup at global route and have not been routed (run H1).
 READ_MUX_PADDING ?= 0
+# sites of padding on each side of the combinational cells in windows
+# along an M5 strap pair, ROUTE_STRAP_MARGIN um each side of it, whose
+# signal pins pass ROUTE_STRAP_PIN_DENSITY per um2
+ROUTE_STRAP_PADDING ?= 0
+ROUTE_STRAP_MARGIN ?= 1.0
+ROUTE_STRAP_PIN_DENSITY ?= 20
+# share of the tracks on ROUTE_STRAP_LAYERS held back in those windows
+# from the global router, so that nets without a pin there leave them
+ROUTE_STRAP_ADJUSTMENT ?= 0
+ROUTE_STRAP_LAYERS ?= M4 M5
+# each legalization of the stage sets every cell back to its row's
+# orientation, which undid the tree stage's mirroring of 21,477 cells in
+# run R8; ROUTE_MIRRORING=1 mirrors them again after each one
+ROUTE_MIRRORING ?= 0
 # the router's iterations are capped so that a database is written in
 # bounded time. Run D2 stopped in its seventh iteration with DRT-0206
 # (checkConnectivity) on six nets at a mask bank's pins, after 1 h 43 min
@@ -34,7 +48,7 @@ READ_MUX_PADDING ?= 0
 ROUTE_ITERATIONS ?= 6
 # the detailed router's result depends on its thread count, so it is pinned
 ROUTE_THREADS := 12
-export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS READ_MUX_PADDING ROUTE_ITERATIONS
+export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS READ_MUX_PADDING ROUTE_STRAP_PADDING ROUTE_STRAP_MARGIN ROUTE_STRAP_PIN_DENSITY ROUTE_STRAP_ADJUSTMENT ROUTE_STRAP_LAYERS ROUTE_MIRRORING ROUTE_ITERATIONS
 
 # the ECO stage repairs slew, setup and hold on the routed database's
 # extracted timing and routes the new and stripped nets; it is the
@@ -81,7 +95,7 @@ $(BUILD)/stamps/cts: $(BUILD)/7_dplace.odb FORCE
 $(BUILD)/stamps/scan_order: $(BUILD)/8_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/8_cts.odb flow/scan_order.py flow/netlist.py flow/load.tcl $(FUNC_SDC) -- $(SCAN_CHAINS) $(SCAN_STEP_SS_PS) $(SCAN_STEP_FF_PS) $(SCAN_STEP_PENALTY_UM)
 $(BUILD)/stamps/groute: $(BUILD)/8_scan_order.odb FORCE
-	@$(STAMP) $@ $(BUILD)/8_scan_order.odb flow/global_route.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_MARGIN_PS) $(ROUTE_SETUP_MARGIN_PS) $(READ_MUX_PADDING)
+	@$(STAMP) $@ $(BUILD)/8_scan_order.odb flow/global_route.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_MARGIN_PS) $(ROUTE_SETUP_MARGIN_PS) $(READ_MUX_PADDING) $(ROUTE_STRAP_PADDING) $(ROUTE_STRAP_MARGIN) $(ROUTE_STRAP_PIN_DENSITY) $(ROUTE_STRAP_ADJUSTMENT) "$(ROUTE_STRAP_LAYERS)" $(ROUTE_MIRRORING)
 $(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
 	@$(STAMP) $@ $(BUILD)/9_grt.odb flow/detail_route.tcl -- $(ROUTE_ITERATIONS) $(ROUTE_THREADS)
 $(BUILD)/stamps/extract: $(BUILD)/10_route.odb FORCE

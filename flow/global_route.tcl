@@ -14,6 +14,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the clock tree buffers keep the padding that cts.tcl gave them
 set_placement_padding -masters {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -left 8 -right 8
 
+# layers
+# M1 carries the rails and the cell pins and is reached by vias only,
+# and M8 and M9 carry the supply straps
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+
 # read multiplexer padding
 # each bit of the butterfly's two line store read ports is a 64-input
 # AND-OR tree of about 43 cells, and the two trees of one bit share their
@@ -60,12 +67,156 @@ if {$::env(READ_MUX_PADDING) > 0} {
   detailed_placement
 }
 
-# layers
-# M1 carries the rails and the cell pins and is reached by vias only,
-# and M8 and M9 carry the supply straps
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
-set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
+# strap pair windows
+# the placer sees free rows under an M5 strap pair, but the pair's V2 to
+# V4 stacks to every rail take most of M3 and M4 there, and route D9 left
+# all of its markers where bit 2's read multiplexers sat on the pair at
+# x 132 um. Windows along each pair (ROUTE_STRAP_MARGIN um each side,
+# 2.16 um tall) whose signal pins pass ROUTE_STRAP_PIN_DENSITY per um2
+# are found again before every legalization of the stage, and their
+# combinational cells keep ROUTE_STRAP_PADDING free sites on each side.
+proc strap_pairs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set edges {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5" && [$wire getDY] > 10 * $dbu} {
+          lappend edges [list [$wire xMin] [$wire xMax]]
+        }
+      }
+    }
+  }
+  set pairs {}
+  foreach edge [lsort -unique -integer -index 0 $edges] {
+    lassign $edge low high
+    if {[llength $pairs] && $low - [lindex $pairs end 1] < $dbu / 2} {
+      lset pairs end 1 $high
+    } else {
+      lappend pairs [list $low $high]
+    }
+  }
+  return $pairs
+}
+
+proc pad_strap_windows {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($::env(ROUTE_STRAP_MARGIN) * $dbu)}]
+  set step [expr {round(0.54 * $dbu)}]
+  set ylow [[$block getCoreArea] yMin]
+  set lefts [lmap pair $::strap_pairs {expr {[lindex $pair 0] - $margin}}]
+
+  # signal pins and movable cells by pair and step of 0.54 um
+  array set pins {}
+  array set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set index [lsearch -sorted -integer -bisect $lefts $x]
+    if {$index < 0 || $x >= [lindex $::strap_pairs $index 1] + $margin} {
+      continue
+    }
+    set key $index,[expr {(([$box yMin] + [$box yMax]) / 2 - $ylow) / $step}]
+    set movable [expr {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isSequential]}]
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      incr count
+      if {[$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set movable 0
+      }
+    }
+    incr pins($key) $count
+    if {$movable} {
+      lappend cells($key) [$inst getName]
+    }
+  }
+
+  set height [expr {4.0 * $step / $dbu}]
+  set padded {}
+  foreach key [array names pins] {
+    lassign [split $key ,] index bucket
+    lassign [lindex $::strap_pairs $index] low high
+    set sum 0
+    for {set k 0} {$k < 4} {incr k} {
+      incr sum [expr {[info exists pins($index,[expr {$bucket + $k}])] ? $pins($index,[expr {$bucket + $k}]) : 0}]
+    }
+    set density [expr {$sum / ($height * ($high - $low + 2 * $margin) / $dbu)}]
+    if {$density <= $::env(ROUTE_STRAP_PIN_DENSITY)} {
+      continue
+    }
+    for {set k 0} {$k < 4} {incr k} {
+      if {[info exists cells($index,[expr {$bucket + $k}])]} {
+        lappend padded {*}$cells($index,[expr {$bucket + $k}])
+      }
+      if {![info exists ::strap_adjusted($index,[expr {$bucket + $k}])]} {
+        set ::strap_adjusted($index,[expr {$bucket + $k}]) 1
+        lappend fresh($index) [expr {$bucket + $k}]
+      }
+    }
+    if {![info exists ::strap_windows($key)]} {
+      set ::strap_windows($key) 1
+      puts [format "strap window: x %.2f, y %.2f, %.1f pins per um2" \
+        [expr {double($low) / $dbu}] [expr {double($ylow + $bucket * $step) / $dbu}] $density]
+    }
+  }
+  set padded [lsort -unique $padded]
+  if {[llength $padded] && $::env(ROUTE_STRAP_PADDING) > 0} {
+    set padding $::env(ROUTE_STRAP_PADDING)
+    set_placement_padding -instances [get_cells $padded] -left $padding -right $padding
+    puts "strap windows: [llength $padded] cells padded"
+  }
+
+  # capacity of the new windows, one region for each run of steps
+  if {$::env(ROUTE_STRAP_ADJUSTMENT) == 0} {
+    return
+  }
+  foreach index [array names fresh] {
+    lassign [lindex $::strap_pairs $index] low high
+    set runs {}
+    foreach bucket [lsort -integer -unique $fresh($index)] {
+      if {[llength $runs] && [lindex $runs end 1] == $bucket} {
+        lset runs end 1 [expr {$bucket + 1}]
+      } else {
+        lappend runs [list $bucket [expr {$bucket + 1}]]
+      }
+    }
+    foreach run $runs {
+      set region [list [expr {double($low - $margin) / $dbu}] [expr {double($ylow + [lindex $run 0] * $step) / $dbu}] \
+        [expr {double($high + $margin) / $dbu}] [expr {double($ylow + [lindex $run 1] * $step) / $dbu}]]
+      foreach layer $::env(ROUTE_STRAP_LAYERS) {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(ROUTE_STRAP_ADJUSTMENT)
+      }
+      puts [format "strap region: %.2f %.2f %.2f %.2f" {*}$region]
+    }
+  }
+}
+
+set strap_windows_on [expr {$::env(ROUTE_STRAP_PADDING) > 0 || $::env(ROUTE_STRAP_ADJUSTMENT) > 0}]
+if {$strap_windows_on} {
+  set ::strap_pairs [strap_pairs]
+  if {![llength $::strap_pairs]} {
+    error "no M5 strap pairs found"
+  }
+  pad_strap_windows
+}
+if {$::env(ROUTE_STRAP_PADDING) > 0} {
+  detailed_placement
+  if {$::env(ROUTE_MIRRORING)} {
+    optimize_mirroring
+  }
+}
 
 # route
 set reports $::env(BUILD_DIR)/reports
@@ -104,7 +255,13 @@ report_corners routed
 # incremental router gave up with congestion (GRT-0116) after setup
 # repair where a full route had no overflow.
 proc reroute_touched {report} {
+  if {$::env(ROUTE_STRAP_PADDING) > 0 || $::env(ROUTE_STRAP_ADJUSTMENT) > 0} {
+    pad_strap_windows
+  }
   detailed_placement
+  if {$::env(ROUTE_MIRRORING)} {
+    optimize_mirroring
+  }
   global_route -congestion_iterations 50 -congestion_report_file $report
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
