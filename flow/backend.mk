@@ -27,7 +27,9 @@ ROUTE_SETUP_MARGIN_PS ?= 10
 READ_MUX_PADDING ?= 0
 # sites of padding on each side of the combinational cells in windows
 # along an M5 strap pair, ROUTE_STRAP_MARGIN um each side of it, whose
-# signal pins pass ROUTE_STRAP_PIN_DENSITY per um2
+# signal pins pass ROUTE_STRAP_PIN_DENSITY per um2. It and the windows'
+# adjustment below are off, because each ended 11 to 14 ps worse in
+# setup at global route than R8 (runs H3 and H4).
 ROUTE_STRAP_PADDING ?= 0
 ROUTE_STRAP_MARGIN ?= 1.0
 ROUTE_STRAP_PIN_DENSITY ?= 20
@@ -37,7 +39,8 @@ ROUTE_STRAP_ADJUSTMENT ?= 0
 ROUTE_STRAP_LAYERS ?= M4 M5
 # each legalization of the stage sets every cell back to its row's
 # orientation, which undid the tree stage's mirroring of 21,477 cells in
-# run R8; ROUTE_MIRRORING=1 mirrors them again after each one
+# run R8; ROUTE_MIRRORING=1 mirrors them again after each one (not yet
+# run through the stage, run H3)
 ROUTE_MIRRORING ?= 0
 # the router's iterations are capped so that a database is written in
 # bounded time. Run D2 stopped in its seventh iteration with DRT-0206

@@ -157,6 +157,11 @@ Q4     D9, finished without ECO             whole          +5.5      0.0        
 Q5     Q4 with its open items listed        whole          +5.5      0.0          +10.0/-9.9   n/a       85     20,101      `Q4`_
                                             sign-off run,
                                             OPEN
+H3     R8's scan order, strap pair          global route   -16.2     -284.8       -1.8/-16.5   0         n/a    20,279      `H3`_
+       windows padded by 3 sites
+H4     R8's scan order, strap pair          global route   -13.1     -39.9        +2.0/-16.7   0         n/a    20,264      `H3`_
+       windows' M4 and M5 held back
+       by half
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -208,6 +213,7 @@ Records
 * `T1`_: setup and hold of route D9 against its global-route estimate
 * `H1`_: H1 and H2, D9's marker square and the padded read multiplexers
 * `Q4`_: Q4 and Q5, whole sign-off runs on D9
+* `H3`_: H3 and H4, strap pair windows at global route
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -258,3 +264,4 @@ Records
 .. _T1: T1.rst
 .. _H1: H1.rst
 .. _Q4: Q4.rst
+.. _H3: H3.rst
