@@ -5,8 +5,8 @@ Route D9, and Q4 on it, ended with 85 rule markers and 16 shorts, all in x 131 t
 134 um, y 63 to 72 um, where bit 2's read multiplexer trees of the line store sit
 across the M5 strap pair at x 132.000 to 132.312 um (run H1). H1's padding of every
 read multiplexer cell relieved the square at global route but ended 11 to 14 ps worse
-in setup than R8. H3 reads R8's global route in the square again and tries two
-changes that act on the square alone: padding the cells of dense windows along a
+in setup than R8. This record reads R8's global route in the square again and tries
+two changes that act on the square alone: padding the cells of dense windows along a
 strap pair (H3) and holding back M4 and M5 capacity in those windows (H4). Both are
 judged at global route on R8's scan-order database.
 
@@ -52,8 +52,8 @@ Two further findings came from the reading:
 
 * ``set_global_routing_region_adjustment`` on a region that reaches over a macro
   gives the router's edges of zero capacity there 65,533 to 65,534 tracks (GRT-0113
-  and GRT-0114, "Underflow in reduce"): with a window at x 56.4 um next to a mask
-  bank, M2 to M4 grew from 621,360, 886,170 and 674,813 derated tracks to 2,062,745,
+  and GRT-0114, "Underflow in reduce"): with a window at x 56.4 um over a mask
+  bank, dense only because the macro's own pins were counted, M2 to M4 grew from 621,360, 886,170 and 674,813 derated tracks to 2,062,745,
   2,327,386 and 2,116,235. The windows therefore count no macro's pins, and then the
   three windows of the scan-order placement take 326 tracks of M4 and 376 of M5 with
   no underflow.
@@ -191,8 +191,7 @@ the first route (H1 and H3 start from a 2% longer first route than R8, H4 from a
 nearly equal one), so one run does not separate an option's own cost from that
 spread. ``ROUTE_MIRRORING`` was not
 run through the stage, only measured on the scan-order placement as above. A first
-attempt at H3 was killed at 22:01 by the kernel's out-of-memory killer, which ended a
-46.8 GB process of another run on the machine at the same time, and a second one
-stopped when the stage's script was edited while it ran. The strap adjustment's
+attempt at H3 was ended by the kernel's out-of-memory killer when the machine ran out
+of memory, and a second one stopped when the stage's script was edited while it ran. The strap adjustment's
 interaction with macros was probed in a global route session without ``pin_access``.
 The strap pairs themselves and the clock tree's gate-tree nets were not changed.
