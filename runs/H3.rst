@@ -186,12 +186,12 @@ Not run
 
 No detailed route was run on H3 or H4, so it is not shown that the router clears the
 square or what it does where the density and the through-nets moved. Each stage ran
-once, and the stage's repair rounds move setup by several ps from small changes of
-the first route (H1 and H3 start from a 2% longer first route than R8, H4 from a
-nearly equal one), so one run does not separate an option's own cost from that
-spread. ``ROUTE_MIRRORING`` was not
-run through the stage, only measured on the scan-order placement as above. A first
-attempt at H3 was ended by the kernel's out-of-memory killer when the machine ran out
-of memory, and a second one stopped when the stage's script was edited while it ran. The strap adjustment's
-interaction with macros was probed in a global route session without ``pin_access``.
-The strap pairs themselves and the clock tree's gate-tree nets were not changed.
+once, and the stage's repair rounds move setup by several ps from small changes of the
+first route (H1 and H3 start from a 2% longer first route than R8, H4 from a nearly
+equal one), so one run does not separate an option's own cost from that spread.
+``ROUTE_MIRRORING`` was not run through the stage, only measured on the scan-order
+placement as above. A first attempt at H3 was ended by the kernel's out-of-memory
+killer when the machine ran out of memory, and a second one stopped when the stage's
+script was edited while it ran. The strap adjustment's interaction with macros was
+probed in a global route session without ``pin_access``. The strap pairs themselves
+and the clock tree's gate-tree nets were not changed.
