@@ -54,12 +54,14 @@ ROUTE_THREADS := 12
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS READ_MUX_PADDING ROUTE_STRAP_PADDING ROUTE_STRAP_MARGIN ROUTE_STRAP_PIN_DENSITY ROUTE_STRAP_ADJUSTMENT ROUTE_STRAP_LAYERS ROUTE_MIRRORING ROUTE_ITERATIONS
 
 # the ECO stage repairs slew, setup and hold on the routed database's
-# extracted timing and routes the new and stripped nets; it is the
-# block's last stage before finishing (ECO=0 finishes the routed
-# database instead). Its router stopped with DRT-1231 on two register D
-# pins without an access point in run E4; eco_route.tcl now strips such
-# nets and starts the router again.
-ECO ?= 1
+# extracted timing and routes the new and stripped nets (ECO=1). Its
+# router stopped with DRT-1231 on two register D pins without an access
+# point in run E4; eco_route.tcl now strips such nets and starts the
+# router again. Its route has not completed on this block (runs E7 and
+# E8: 1,305 and 9,700 markers after a first iteration of 40 to 46 min),
+# so the finish takes the routed database by default, as in runs Q4 and
+# Q5, and a clean make signoff ends in bounded time.
+ECO ?= 0
 ECO_ITERATIONS ?= 10
 # the router sessions that the ECO route may take, each after stripping
 # the nets whose pins had no access point in the one before
