@@ -241,7 +241,9 @@ openroad-script:
 # sign-off
 # the sign-off command's whole run on the routed database, then the
 # project's own checks on the same build; every part runs, and the
-# target fails if any of them fails. The whole run renews the figures in
+# target fails if any of them fails. The selftests run with -k, so that
+# the clone list's selftest runs when the clock selftest cannot (it takes
+# the clock check's pass as its good run). The whole run renews the figures in
 # runs/signoff.csv.
 SIGNOFF_ARGS ?= --record
 signoff: gds views route-picture
@@ -249,7 +251,7 @@ signoff: gds views route-picture
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-clock || status=1; \
-	$(MAKE) check-selftest check-selftest-clock check-selftest-clones || status=1; \
+	$(MAKE) -k check-selftest check-selftest-clock check-selftest-clones || status=1; \
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-sim SCAN_SIM_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) check-clones CLONES_DB=$(BUILD)/final.odb || status=1; \
