@@ -165,6 +165,12 @@ H3     R8's scan order, strap pair          global route   -16.2     -284.8     
 H4     R8's scan order, strap pair          global route   -13.1     -39.9        +2.0/-16.7   0         n/a    20,264      `H3`_
        windows' M4 and M5 held back
        by half
+R9     clean checkout of 1483e41, R8's      global route   -2.6      -4.3         +7.1/-1.3    0         n/a    20,230      `D10`_
+       method (release run)
+D10    R9 (release run)                     detailed       n/a       n/a          n/a          n/a       925    n/a         `D10`_
+                                            route,                                                   (iter.
+                                            stopped in                                               3)
+                                            iteration 4
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -218,6 +224,7 @@ Records
 * `Q4`_: Q4 and Q5, whole sign-off runs on D9
 * `E8`_: the ECO route with the far nets held
 * `H3`_: H3 and H4, strap pair windows at global route
+* `D10`_: R9 and D10, the release build's global and detailed route
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -270,3 +277,4 @@ Records
 .. _H1: H1.rst
 .. _Q4: Q4.rst
 .. _H3: H3.rst
+.. _D10: D10.rst
