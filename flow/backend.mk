@@ -49,8 +49,12 @@ ROUTE_MIRRORING ?= 0
 # (run D9 ran iterations 0 to 6 without DRT-0206), and the markers that
 # are left are DRC misses.
 ROUTE_ITERATIONS ?= 6
-# the detailed router's result depends on its thread count, so it is pinned
-ROUTE_THREADS := 12
+# the detailed router's result depends on its thread count, so it is pinned.
+# It was 12 through run D10; the route is the longest stage (D9 4 h 10 min,
+# D10 over 4 h 13 min for five iterations, at 12 threads and about 11.5
+# busy cores), and the route stage runs alone on the machine's 15 cores,
+# so 14 leaves one core for the shell and takes about 14% off the stage
+ROUTE_THREADS := 14
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS READ_MUX_PADDING ROUTE_STRAP_PADDING ROUTE_STRAP_MARGIN ROUTE_STRAP_PIN_DENSITY ROUTE_STRAP_ADJUSTMENT ROUTE_STRAP_LAYERS ROUTE_MIRRORING ROUTE_ITERATIONS
 
 # the ECO stage repairs slew, setup and hold on the routed database's
