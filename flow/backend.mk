@@ -49,11 +49,13 @@ ROUTE_MIRRORING ?= 0
 # (run D9 ran iterations 0 to 6 without DRT-0206), and the markers that
 # are left are DRC misses.
 ROUTE_ITERATIONS ?= 6
-# the detailed router's result depends on its thread count, so it is pinned.
-# It was 12 through run D10; the route is the longest stage (D9 4 h 10 min,
-# D10 over 4 h 13 min for five iterations, at 12 threads and about 11.5
-# busy cores), and the route stage runs alone on the machine's 15 cores,
-# so 14 leaves one core for the shell and takes about 14% off the stage
+# the detailed router's thread count is pinned, so that a route repeats.
+# It was 12 through run D10 and is 14 from run D11, which routed R9 as D10
+# did and gave D10's markers after each of iterations 0 to 3 (29,773,
+# 5,850, 4,835, 925) in 55, 69, 54 and 54 minutes against D10's 54, 72,
+# 62 and 65 (the CI ran beside the first iteration in both): the two
+# extra threads took about a tenth off those iterations, less than their
+# share of the threads
 ROUTE_THREADS := 14
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS READ_MUX_PADDING ROUTE_STRAP_PADDING ROUTE_STRAP_MARGIN ROUTE_STRAP_PIN_DENSITY ROUTE_STRAP_ADJUSTMENT ROUTE_STRAP_LAYERS ROUTE_MIRRORING ROUTE_ITERATIONS
 
