@@ -171,6 +171,11 @@ D10    R9 (release run)                     detailed       n/a       n/a        
                                             route,                                                   (iter.
                                             stopped in                                               3)
                                             iteration 4
+D11    R9 (release run), 14 router          detailed       n/a       n/a          n/a          n/a       203    n/a         `D11`_
+       threads                              route
+A1     R9's scan order, M2 held back by     global route   n/a       n/a          n/a          0         n/a    n/a         `A1`_
+       0.25, 0.5 and 0.65 (FastRoute        probe
+       only)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -225,6 +230,8 @@ Records
 * `E8`_: the ECO route with the far nets held
 * `H3`_: H3 and H4, strap pair windows at global route
 * `D10`_: R9 and D10, the release build's global and detailed route
+* `D11`_: the release build's detailed route at 14 threads
+* `A1`_: M2's share of the global route
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -278,3 +285,5 @@ Records
 .. _Q4: Q4.rst
 .. _H3: H3.rst
 .. _D10: D10.rst
+.. _D11: D11.rst
+.. _A1: A1.rst
