@@ -1,5 +1,5 @@
 D8: the route of R7 on a slower machine, stopped
-===============================================
+================================================
 
 D8 rebuilt the committed flow from an empty build folder and repeated the route of
 R7. Every stage before the router gave the same figures as P10, C13 and R7 (clock tree

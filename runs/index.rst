@@ -168,14 +168,25 @@ H4     R8's scan order, strap pair          global route   -13.1     -39.9      
 R9     clean checkout of 1483e41, R8's      global route   -2.6      -4.3         +7.1/-1.3    0         n/a    20,230      `D10`_
        method (release run)
 D10    R9 (release run)                     detailed       n/a       n/a          n/a          n/a       925    n/a         `D10`_
-                                            route,                                                   (iter.
-                                            stopped in                                               3)
+                                            route,
+                                            stopped in
                                             iteration 4
+                                            (markers
+                                            after
+                                            iter. 3)
 D11    R9 (release run), 14 router          detailed       n/a       n/a          n/a          n/a       203    n/a         `D11`_
        threads                              route
 A1     R9's scan order, M2 held back by     global route   n/a       n/a          n/a          0         n/a    n/a         `A1`_
        0.25, 0.5 and 0.65 (FastRoute        probe
        only)
+Q6     D11 (release run), finished          whole          -1.8      -1.8         +5.9/-10.4   n/a       175    20,102      `Q6`_
+       without ECO, make signoff of         sign-off run,
+       0b6fcb5                              OPEN
+V1     Q6's build, ``--release``            release run,   -1.8      -1.8         +5.9/-10.4   n/a       175    20,102      `Q6`_
+                                            FAIL
+Q7     Q6 with its open items renewed       whole          -1.8      -1.8         +5.9/-10.4   n/a       175    20,102      `Q6`_
+                                            sign-off run,
+                                            OPEN
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -232,6 +243,7 @@ Records
 * `D10`_: R9 and D10, the release build's global and detailed route
 * `D11`_: the release build's detailed route at 14 threads
 * `A1`_: M2's share of the global route
+* `Q6`_: Q6, V1 and Q7, the release run on route D11
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -287,3 +299,4 @@ Records
 .. _D10: D10.rst
 .. _D11: D11.rst
 .. _A1: A1.rst
+.. _Q6: Q6.rst
