@@ -187,6 +187,9 @@ V1     Q6's build, ``--release``            release run,   -1.8      -1.8       
 Q7     Q6 with its open items renewed       whole          -1.8      -1.8         +5.9/-10.4   n/a       175    20,102      `Q6`_
                                             sign-off run,
                                             OPEN
+A2     R9's scan order, M2 held back by     global route,  -12.2     -67.8        -0.2/-14.8   0         see    20,356      `A2`_
+       0.5                                  router                                                  A2
+                                            iteration 0
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -244,6 +247,7 @@ Records
 * `D11`_: the release build's detailed route at 14 threads
 * `A1`_: M2's share of the global route
 * `Q6`_: Q6, V1 and Q7, the release run on route D11
+* `A2`_: half of M2 held back, through the router's first iteration
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -300,3 +304,4 @@ Records
 .. _D11: D11.rst
 .. _A1: A1.rst
 .. _Q6: Q6.rst
+.. _A2: A2.rst
