@@ -65,16 +65,37 @@ export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARG
 # point in run E4; eco_route.tcl now strips such nets and starts the
 # router again. Its route has not completed on this block (runs E7 and
 # E8: 1,305 and 9,700 markers after a first iteration of 40 to 46 min),
-# so the finish takes the routed database by default, as in runs Q4 and
-# Q5, and a clean make signoff ends in bounded time.
+# so it is off by default (as in runs Q4 to Q6), and a clean make signoff
+# ends in bounded time.
 ECO ?= 0
 ECO_ITERATIONS ?= 10
 # the router sessions that the ECO route may take, each after stripping
 # the nets whose pins had no access point in the one before
 ECO_ACCESS_ATTEMPTS ?= 4
 export ECO_ITERATIONS
+# the threshold-voltage ECO (flow/eco_vt.tcl) mends setup, hold and slew
+# on the routed database by swapping cells between their RVT, LVT and
+# SLVT variants, which are drawn alike on every routing and cut layer, so
+# that no wire changes and the router is not run again. It is the
+# block's last stage before the finish unless ECO=1. Its margins are
+# small because it reads the same extraction and timer setup as the
+# sign-off (run V2 gave Q6's setup, hold and slew figures to 0.1 ps
+# before its first swap).
+ECO_VT ?= 1
+ECO_VT_SETUP_MARGIN_PS ?= 5
+ECO_VT_HOLD_MARGIN_PS ?= 3
+ECO_VT_SLEW_LIMIT_PS ?= 320
+ECO_VT_SLEW_MARGIN_PS ?= 10
+ECO_VT_CLOCK_SLEW_PS ?= 50
+ECO_VT_PASSES ?= 3
+# port registers within 5% of the period of their clock's mean arrival
+ECO_VT_PORT_SKEW_PS ?= 50
+ECO_VT_PORT_SKEW_MARGIN_PS ?= 2
+export ECO_VT_SETUP_MARGIN_PS ECO_VT_HOLD_MARGIN_PS ECO_VT_SLEW_LIMIT_PS ECO_VT_SLEW_MARGIN_PS ECO_VT_CLOCK_SLEW_PS ECO_VT_PASSES ECO_VT_PORT_SKEW_PS ECO_VT_PORT_SKEW_MARGIN_PS
 ifeq ($(ECO),1)
 export FINISH_INPUT := $(BUILD)/11_eco.odb
+else ifeq ($(ECO_VT),1)
+export FINISH_INPUT := $(BUILD)/11_vt.odb
 else
 export FINISH_INPUT := $(BUILD)/10_route.odb
 endif
@@ -88,7 +109,7 @@ VIEWS_DIR := $(BUILD)/views
 CLOCK_SKEW_LIMIT_PS ?= 22
 CLOCK_INSERTION_LIMIT_PS ?= 300
 
-.PHONY: cts scan-order groute route eco finish gds views check-clock route-picture marker-picture backend signoff
+.PHONY: cts scan-order groute route eco eco-vt finish gds views check-clock route-picture marker-picture backend signoff
 
 backend: gds views route-picture check-clock
 
@@ -97,6 +118,7 @@ scan-order: $(BUILD)/8_scan_order.odb
 groute: $(BUILD)/9_grt.odb
 route: $(BUILD)/10_route.odb
 eco: $(BUILD)/11_eco.odb
+eco-vt: $(BUILD)/11_vt.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -115,6 +137,8 @@ $(BUILD)/stamps/eco: $(BUILD)/10_route.spef FORCE
 	@$(STAMP) $@ $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
 $(BUILD)/stamps/eco_route: $(BUILD)/11_eco_placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/11_eco_placed.odb flow/eco_route.tcl flow/via_rc.tcl $(FUNC_SDC) -- $(ECO_ITERATIONS) $(ECO_ACCESS_ATTEMPTS) $(ROUTE_THREADS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
+$(BUILD)/stamps/eco_vt: $(BUILD)/10_route.spef FORCE
+	@$(STAMP) $@ $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco_vt.tcl $(FUNC_SDC) -- $(ECO_VT_SETUP_MARGIN_PS) $(ECO_VT_HOLD_MARGIN_PS) $(ECO_VT_SLEW_LIMIT_PS) $(ECO_VT_SLEW_MARGIN_PS) $(ECO_VT_CLOCK_SLEW_PS) $(ECO_VT_PASSES) $(ECO_VT_PORT_SKEW_PS) $(ECO_VT_PORT_SKEW_MARGIN_PS)
 $(BUILD)/stamps/finish: $(FINISH_INPUT) FORCE
 	@$(STAMP) $@ $(FINISH_INPUT) flow/finish.tcl
 $(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE
@@ -145,6 +169,11 @@ $(BUILD)/10_route.spef: $(BUILD)/stamps/extract
 $(BUILD)/11_eco_placed.odb: $(BUILD)/stamps/eco
 	$(TIME) $(RUN_OPENROAD) flow/eco.tcl > $(LOG)/11_eco.log 2>&1 || (tail -20 $(LOG)/11_eco.log; false)
 	@grep -E "^(worst slack|tns)|^eco:" $(LOG)/11_eco.log | tail -12
+
+# cells swapped between threshold voltages on the routed database
+$(BUILD)/11_vt.odb: $(BUILD)/stamps/eco_vt
+	$(TIME) $(RUN_OPENROAD) flow/eco_vt.tcl > $(LOG)/11_vt.log 2>&1 || (tail -20 $(LOG)/11_vt.log; false)
+	@grep -E "^eco_vt:" $(LOG)/11_vt.log | tail -12
 
 # each attempt is a session of its own; an attempt that ends with code 3
 # has named nets for the next one to strip (see flow/eco_route.tcl)
@@ -261,7 +290,14 @@ signoff: gds views route-picture
 	$(MAKE) reset-x || status=1; \
 	$(MAKE) scan-sim SCAN_SIM_DB=$(BUILD)/final.odb || status=1; \
 	$(MAKE) check-clones CLONES_DB=$(BUILD)/final.odb || status=1; \
+	$(MAKE) check-slvt-final || status=1; \
 	exit $$status
+
+# the SLVT share of the finished block, since the threshold-voltage ECO
+# changes it after the placement's check
+.PHONY: check-slvt-final
+check-slvt-final: $(BUILD)/final.odb
+	$(CHECK) scripts/check_slvt.py $(BUILD)/final.odb 2>&1 | grep -E "^(PASS|FAIL|  )"; test $${PIPESTATUS[0]} -eq 0
 
 # register clones against their originals, on the routed database once
 # there is one
