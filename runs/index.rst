@@ -190,6 +190,13 @@ Q7     Q6 with its open items renewed       whole          -1.8      -1.8       
 A2     R9's scan order, M2 held back by     global route,  -12.2     -67.8        -0.2/-14.8   0         see    20,356      `A2`_
        0.5                                  router                                                  A2
                                             iteration 0
+E9     D11's routed database, unchanged     router         n/a       n/a          n/a          n/a       see    n/a         `E9`_
+                                            iteration 0,                                            E9
+                                            stopped by
+                                            DRT-1231
+V2     D11, threshold-voltage ECO (69       Vt swaps on    +9.3      0            +11.3/+2.7   n/a       175    20,102      `V2`_
+       cells, no wire changed)              extracted
+                                            wires
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -248,6 +255,8 @@ Records
 * `A1`_: M2's share of the global route
 * `Q6`_: Q6, V1 and Q7, the release run on route D11
 * `A2`_: half of M2 held back, through the router's first iteration
+* `E9`_: the router on the finished route D11
+* `V2`_: the threshold-voltage ECO on route D11
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -305,3 +314,5 @@ Records
 .. _A1: A1.rst
 .. _Q6: Q6.rst
 .. _A2: A2.rst
+.. _E9: E9.rst
+.. _V2: V2.rst
