@@ -197,6 +197,10 @@ E9     D11's routed database, unchanged     router         n/a       n/a        
 V2     D11, threshold-voltage ECO (69       Vt swaps on    +9.3      0            +11.3/+2.7   n/a       175    20,102      `V2`_
        cells, no wire changed)              extracted
                                             wires
+Q8     V2's ECO in the release build,       whole          +9.3      0            +11.3/+2.7   n/a       175    20,102      `Q8`_
+       make signoff of 65f4ab0              sign-off run,
+                                            OPEN (rtl,
+                                            routing, lvs)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -257,6 +261,7 @@ Records
 * `A2`_: half of M2 held back, through the router's first iteration
 * `E9`_: the router on the finished route D11
 * `V2`_: the threshold-voltage ECO on route D11
+* `Q8`_: the whole sign-off run after the threshold-voltage ECO
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -316,3 +321,4 @@ Records
 .. _A2: A2.rst
 .. _E9: E9.rst
 .. _V2: V2.rst
+.. _Q8: Q8.rst

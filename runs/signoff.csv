@@ -8,11 +8,11 @@ varde_dpc,core_area_um2,32360.6
 varde_dpc,die_area_um2,33965.6
 varde_dpc,excepted_endpoints,436
 varde_dpc,exceptions,14
-varde_dpc,hold_slack_ns,-0.010435
+varde_dpc,hold_slack_ns,0.002725
 varde_dpc,max_delays_ns,1
 varde_dpc,period_ns,1
-varde_dpc,power_mw,63.1937
-varde_dpc,setup_slack_ns,-0.001796
+varde_dpc,power_mw,63.1935
+varde_dpc,setup_slack_ns,0.009267
 varde_dpc,synth_cells,66164
 varde_dpc,timed_endpoints,53617
 varde_dpc,wire_length_um,522965
