@@ -247,6 +247,45 @@ proc try_swap {inst to_vt aim reason {watched {}} {slew_cap ""}} {
   return 1
 }
 
+# the rule above holds each swap to its own cell (and a clock buffer's
+# registers), not to the whole block: a swap also moves the input
+# capacitance on the nets that drive the cell, and a register's clock pin
+# capacitance moves the arrival of every register on its clock net. Each
+# round is therefore kept only if the corners' worst setup and hold
+# slacks, each taken no higher than its margin, do not sum lower than
+# before it, and is otherwise undone, swap by swap, in reverse. On the
+# global route estimate of R9 the first round took that sum from 7.7 to
+# -43.9 ps and was undone (run A3).
+proc score {} {
+  set total 0.0
+  foreach corner {SS TT FF} {
+    set total [expr {$total + min([worst_slack $corner max], $::setup_margin)
+                     + min([worst_slack $corner min], $::hold_margin)}]
+  }
+  return $total
+}
+proc undo_since {count} {
+  for {set index [expr {[llength $::swaps] - 1}]} {$index >= $count} {incr index -1} {
+    lassign [lindex $::swaps $index] name from to
+    replace_cell $name [lindex [get_lib_cells */$from] 0]
+  }
+  set ::swaps [lrange $::swaps 0 [expr {$count - 1}]]
+}
+proc guarded {label body} {
+  set count [llength $::swaps]
+  set before [score]
+  uplevel 1 $body
+  set after [score]
+  if {$after < $before - 0.05} {
+    set undone [expr {[llength $::swaps] - $count}]
+    undo_since $count
+    puts [format "eco_vt: %s undone (%d swaps): it took the worst slacks from %.1f to %.1f ps in sum" \
+      $label $undone $before $after]
+    return 0
+  }
+  return 1
+}
+
 proc path_insts {path_end} {
   set insts {}
   foreach pin [[$path_end path] pins] {
@@ -564,29 +603,36 @@ proc mend_port_skew {clock_pins} {
   return $mended
 }
 
-summary "before the swaps, on the extracted wires"
+summary "before the swaps"
 set port_clock_pins [port_registers core_clk]
 puts "eco_vt:   [llength $port_clock_pins] port registers of core_clk"
 port_skew_summary $port_clock_pins
 for {set pass 1} {$pass <= $passes} {incr pass} {
-  set setup [mend_setup]
-  set hold [mend_hold]
-  set slew [mend_slew]
-  puts "eco_vt: pass $pass, $setup setup, $hold hold and $slew slew swaps"
-  if {$setup + $hold + $slew == 0} {
+  set kept [guarded "pass $pass" {
+    set setup [mend_setup]
+    set hold [mend_hold]
+    set slew [mend_slew]
+    puts "eco_vt: pass $pass, $setup setup, $hold hold and $slew slew swaps"
+  }]
+  if {!$kept || $setup + $hold + $slew == 0} {
     break
   }
 }
-set clock [mend_hold_clock]
-puts "eco_vt: $clock clock buffer swaps for hold"
-set port [mend_port_skew $port_clock_pins]
-puts "eco_vt: $port clock buffer swaps for port skew"
-incr clock $port
+set clock 0
+guarded "the clock buffer swaps" {
+  set clock [mend_hold_clock]
+  puts "eco_vt: $clock clock buffer swaps for hold"
+  set port [mend_port_skew $port_clock_pins]
+  puts "eco_vt: $port clock buffer swaps for port skew"
+  incr clock $port
+}
 if {$clock > 0} {
-  set setup [mend_setup]
-  set hold [mend_hold]
-  set slew [mend_slew]
-  puts "eco_vt: after them, $setup setup, $hold hold and $slew slew swaps"
+  guarded "the round after the clock buffer swaps" {
+    set setup [mend_setup]
+    set hold [mend_hold]
+    set slew [mend_slew]
+    puts "eco_vt: after them, $setup setup, $hold hold and $slew slew swaps"
+  }
 }
 summary "after [llength $swaps] swaps"
 port_skew_summary $port_clock_pins
