@@ -255,7 +255,7 @@ proc try_swap {inst to_vt aim reason {watched {}} {slew_cap ""}} {
 # slacks, each taken no higher than its margin, do not sum lower than
 # before it, and is otherwise undone, swap by swap, in reverse. On the
 # global route estimate of R9 the first round took that sum from 7.7 to
-# -43.9 ps and was undone (run A3).
+# -28.2 ps and was undone (run A3).
 proc score {} {
   set total 0.0
   foreach corner {SS TT FF} {
