@@ -9,10 +9,11 @@ its ports is given in the Varde-DPC interface, and the ring protocol and the reg
 are described there in sections Control ring and Registers.
 
 Every figure below names the run that made it in the run records. The latest whole
-sign-off run is Q8, on route D11 of the release build finished through the
+sign-off run is Q9, on route D11 of the release build finished through the
 threshold-voltage ECO (69 cells swapped between threshold voltages, no wire changed),
-made by ``make signoff`` on commit 65f4ab0 in the release build's folder (run Q8 gives
-how the build was made; Q6 is the same build's run before the ECO, on commit 0b6fcb5). The SRAM macros have
+made by ``make signoff`` on commit 11f6be1 in the release build's folder (run Q8 gives
+how the build was made, and Q8, on commit 65f4ab0, the same figures; Q6 is the same
+build's run before the ECO, on commit 0b6fcb5). The SRAM macros have
 typical-only timing views and an assumed power, so the timing, power and IR figures are
 estimates, and they are marked as such below.
 
@@ -25,15 +26,15 @@ Varde-DPC specification, section Floorplan. The origin is the lower-left corner 
 ==================================  ===========================  ======
 Item                                Value                        Run
 ==================================  ===========================  ======
-die                                 224.64 x 151.20 um           Q8
-die area                            33,966 um2 (33,965.6)        Q8
-core                                220.32 x 146.88 um           Q8
-core area                           32,361 um2 (32,360.6)        Q8
-core margin, every side             2.16 um                      Q8
-placed cells                        70,532                       Q8
-standard-cell area                  11,324 um2                   Q8
-macro area (LEF outlines)           8,778 um2                    Q8
-utilization, start and placed       56.2% and 59.8%              Q8
+die                                 224.64 x 151.20 um           Q9
+die area                            33,966 um2 (33,965.6)        Q9
+core                                220.32 x 146.88 um           Q9
+core area                           32,361 um2 (32,360.6)        Q9
+core margin, every side             2.16 um                      Q9
+placed cells                        70,532                       Q9
+standard-cell area                  11,324 um2                   Q9
+macro area (LEF outlines)           8,778 um2                    Q9
+utilization, start and placed       56.2% and 59.8%              Q9
 ==================================  ===========================  ======
 
 The macros are placed by ``flow/floorplan.py`` at fixed places. Their origins, as the
@@ -130,8 +131,8 @@ ring_clk    north  10,000 ps     10,000 ps     170.5 to 182.3,  94.9 to 102.8,  
 ``ring_clk`` is asynchronous to ``core_clk``. Both clocks take 30 ps of setup and 8 ps of
 hold uncertainty, with a 5% derate on cells and nets and 10% on the SRAM macros. Setup
 is met at SS (0.63 V, 100 C) and hold is checked at SS, TT and FF. The clock pins of the
-registers read at most 56.8 ps of slew at TT against the 60 ps limit (Q8). The core_clk
-skew of 87.6 ps at SS (K4, and the same on the release build's tree in Q6 and Q8) misses the specification's clock tree budget of 22 ps (see Open
+registers read at most 56.8 ps of slew at TT against the 60 ps limit (Q9). The core_clk
+skew of 87.6 ps at SS (K4, and the same on the release build's tree in Q6, Q8 and Q9) misses the specification's clock tree budget of 22 ps (see Open
 items).
 
 Port budgets
@@ -173,11 +174,11 @@ the port paths alone is kept in the run records. The figures are estimates.
 =================================  =============  =============  =============  ======
 Check                              SS             TT             FF             Run
 =================================  =============  =============  =============  ======
-setup                              +9.3 ps        +114.2 ps      +160.9 ps      Q8
-hold                               +11.3 ps       +9.7 ps        +2.7 ps        Q8
-pins over the 320 ps slew limit    0 (worst       0 (worst       0 (worst       Q8
+setup                              +9.3 ps        +114.2 ps      +160.9 ps      Q9
+hold                               +11.3 ps       +9.7 ps        +2.7 ps        Q9
+pins over the 320 ps slew limit    0 (worst       0 (worst       0 (worst       Q9
                                    319.5 ps)      300.8 ps)      317.8 ps)
-core_clk port skew                 42.5 ps        31.5 ps        27.1 ps        Q8
+core_clk port skew                 42.5 ps        31.5 ps        27.1 ps        Q9
 =================================  =============  =============  =============  ======
 
 Resets
@@ -242,7 +243,7 @@ after a shift                              both resets, then both tables reloade
 ``scan_en`` changes only between shift and capture, which the tester must space by one
 100 MHz cycle. The flow buffers its tree into both domains against a 9 ns bound without
 a hold check on that spacing. Capture with ``scan_en`` low is timed by the ``func``
-mode. The scan shift simulation of all eight chains passed on the final netlist of Q8's build.
+mode. The scan shift simulation of all eight chains passed on the final netlist of Q9's build.
 Shifting, the tables and the test mode are described in the Varde-DPC interface, section
 Test mode.
 
@@ -258,10 +259,10 @@ Both figures are estimates.
 =====================================  ===================  ======
 Figure                                 Value                Run
 =====================================  ===================  ======
-power, workload at TT                  63.2 mW              Q8
-static IR drop, VDD                    1.79%                Q8
-static IR drop, VSS                    1.85%                Q8
-worst drop, VDD and VSS                12.5 and 12.9 mV     Q8
+power, workload at TT                  63.2 mW              Q9
+static IR drop, VDD                    1.79%                Q9
+static IR drop, VSS                    1.85%                Q9
+worst drop, VDD and VSS                12.5 and 12.9 mV     Q9
 =====================================  ===================  ======
 
 The specification allows 3% per rail, and the drops of the block and of the chip's grid
@@ -275,9 +276,9 @@ Hand-off views
 ``views`` folder of the build, ``build/varde_dpc/views`` by default, and builds the GDS
 first. The set of release 1.0 was made from D11's database, finished without the ECO stage,
 for Q6, with both modes' constraints and the clone list. The set in the release build's
-folder now is Q8's, made from the threshold-voltage ECO's database (``11_vt.odb``):
-its layout, abstract and parasitics hold the same wires, and its netlist, timing models
-and clone list hold the 69 swapped cells.
+folder now is Q9's (the same as Q8's), made from the threshold-voltage ECO's database
+(``11_vt.odb``): its layout, abstract and parasitics hold the same wires, and its
+netlist, timing models and clone list hold the 69 swapped cells.
 
 ====================  ================================  ======  ======  ====================================
 View                  File                              Corner  Mode    Rests on
@@ -317,7 +318,7 @@ each copy, with the sinks that it drives and its worst setup slack at SS before 
 cloning (``4_gplace.odb``), after it (``5_clone.odb``), both on placement parasitics with
 ideal clocks, and on the final database with the SS SPEF and propagated clocks. No
 core_clk register but the reset synchronizer stages drives more than 32 sinks after
-placement (``scripts/check_fanout.py``, 32 at most in P10). The clone check on Q8's
+placement (``scripts/check_fanout.py``, 32 at most in P10). The clone check on Q9's
 database counts 379 copies.
 
 Open items
@@ -325,20 +326,20 @@ Open items
 
 The block is not signed off. The first four items stand in ``signoff/pending`` with
 these figures, and the last one is open in the flow. Setup, hold, slew and port skew,
-open in Q6, were mended by the threshold-voltage ECO (V2, Q8).
+open in Q6, were mended by the threshold-voltage ECO (V2, Q8, Q9).
 
 ======================  ====================================  ====  ============================================
 Item                    Latest figure                         Run   Reason
 ======================  ====================================  ====  ============================================
-router markers          175 markers, 51 of them shorts: 158   Q8    the read multiplexers of bit 2 of the
+router markers          175 markers, 51 of them shorts: 158   Q9    the read multiplexers of bit 2 of the
                         in about 5 x 10 um of the line store        butterfly's read ports stack across an M5
                         near (132, 68) um, 17 near (153, 72)        strap pair, packed by the slew repair at
                         um                                          global route (H1)
-LVS shorts              25, in the same squares               Q8    as for the router markers
-rtl check               117 of 12,627 registers differ        Q8    taken as the check's own fault from the
+LVS shorts              25, in the same squares               Q9    as for the router markers
+rtl check               117 of 12,627 registers differ        Q9    taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's
                                                                     clone check pass
-core_clk skew at SS     87.6 ps and 398.7 ps of mean          Q8    the wide gate subtrees spread their own
+core_clk skew at SS     87.6 ps and 398.7 ps of mean          Q9    the wide gate subtrees spread their own
                         insertion, against the tree budget's        registers over 30 to 45 ps, and the other
                         22 ps and 300 ps                            groups are padded up to them (K4)
 ECO route               its route on D9 took 46 and 43 min    E7    the router's iterations cover the whole
@@ -356,7 +357,7 @@ Not checked
 ==========================================  ========================================================
 Item                                        Reason
 ==========================================  ========================================================
-DRC outside 74 of 368 windows (Q8)          the sign-off command draws the windows that it checks
+DRC outside 74 of 368 windows (Q9)          the sign-off command draws the windows that it checks
 SRAM layout, DRC and LVS inside the macros  the kit has no layout for the fakeram macros, which stay
                                             black boxes in the GDS
 SRAM timing at SS and FF                    the macros have typical-only views, derated by 10%, so

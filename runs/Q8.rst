@@ -1,5 +1,5 @@
-Q8: the whole sign-off run after the threshold-voltage ECO
-==========================================================
+Q8 and Q9: the whole sign-off runs after the threshold-voltage ECO
+==================================================================
 
 Q8 is ``make signoff`` on commit 65f4ab0 in the release build's folder, the folder of
 release 1.0 (runs D11 and Q6), in the release checkout brought forward from 6c69329.
@@ -71,3 +71,22 @@ they should. The clock check fails on the tree database as before (87.6 ps skew 
 ``runs/signoff.csv`` is as Q8's ``--record`` wrote it. The rows of the pending list
 that stand (routing, LVS shorts, the rtl 'tool:' row and the project's clock check)
 give Q6's figures, which Q8 repeats.
+
+Q9
+--
+
+Q9 is ``make signoff`` again in the same folder on commit 11f6be1, whose ECO stage keeps
+each round only if it does not lower the corners' worst slacks (run V2, section The
+round guard; commit 5db2681 added the guard, 11f6be1 corrected its comment). The
+stage's script had changed, so its content stamp made make run it again, and then the
+finish, the GDS, the views, the whole sign-off run and the project's checks (22:41 to
+about 23:55 UTC, beside a CI run on a clean clone of 11f6be1, which passed in 1,158 s).
+The stage made the same 69 swaps as Q8, line by line, and every figure of the sign-off
+run's report equals Q8's but the RTL simulation's time:
+
+.. code-block:: text
+
+   SIGNOFF OPEN varde_dpc (not signed off): 25 passed; open: rtl, routing, lvs; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's checks gave Q8's results, the clock check's failure and the status 2 of
+``make signoff`` included. ``runs/signoff.csv`` is as Q9's ``--record`` wrote it.

@@ -121,3 +121,23 @@ The stage writes ``11_vt.odb`` and ``reports/eco_vt_swaps.txt`` (each swap with 
 aim before and after). It became the flow's last stage before the finish
 (``ECO_VT=1``, commit 65f4ab0). Whether the sign-off reads the same figures on the
 finished block is for the whole run on it, run Q8.
+
+The round guard
+---------------
+
+Commit 5db2681 (with a comment corrected in 11f6be1) keeps each round of the stage,
+and the round of clock buffer swaps, only if the corners' worst setup and hold slacks,
+each capped at its margin, do not sum lower than before it, and otherwise undoes the
+round swap by swap. The per-swap rule sees only the swapped cell (and, for a clock
+buffer, its registers), while a swap also moves the input capacitance on the nets that
+drive the cell and, for a register, the clock arrival of every register on its clock
+net. On route D11 every round raised the sum, and the stage made the same 69 swaps,
+line by line, as V2 and Q8 (a side session, and the stage in run Q9). Run A3 gives
+what the guard did on a global-route estimate, where the stage cannot be judged.
+
+Two variants were tried on D11 in side sessions and not kept: watching the drivers of
+the swapped cell's inputs and the registers on its clock net with the same rule as the
+cell itself, which ended at -3.7 ps of hold at FF on 3 endpoints (103 swaps); and that
+with each cell swapped at most once, the slowest variant first, which ended at -3.7 ps
+on 3 endpoints as well (94 swaps). Both left more hold to the clock buffers (13 and 15
+clock buffer swaps against V2's 2), and why they ended worse was not read.

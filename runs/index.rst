@@ -201,6 +201,14 @@ Q8     V2's ECO in the release build,       whole          +9.3      0          
        make signoff of 65f4ab0              sign-off run,
                                             OPEN (rtl,
                                             routing, lvs)
+Q9     Q8 with the ECO's round guard,       whole          +9.3      0            +11.3/+2.7   n/a       175    20,102      `Q8`_
+       make signoff of 11f6be1              sign-off run,
+                                            OPEN (rtl,
+                                            routing, lvs)
+A3     R9's scan order with padded read     global route   n/a       n/a          n/a          n/a       n/a    n/a         `A3`_
+       multiplexers; the ECO's passes on    (stopped in
+       R9's global-route estimate           repair),
+                                            probe
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -261,7 +269,8 @@ Records
 * `A2`_: half of M2 held back, through the router's first iteration
 * `E9`_: the router on the finished route D11
 * `V2`_: the threshold-voltage ECO on route D11
-* `Q8`_: the whole sign-off run after the threshold-voltage ECO
+* `Q8`_: Q8 and Q9, the whole sign-off runs after the threshold-voltage ECO
+* `A3`_: the threshold-voltage ECO at global route, and the padded read multiplexers
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -322,3 +331,4 @@ Records
 .. _E9: E9.rst
 .. _V2: V2.rst
 .. _Q8: Q8.rst
+.. _A3: A3.rst
