@@ -209,6 +209,13 @@ A3     R9's scan order with padded read     global route   n/a       n/a        
        multiplexers; the ECO's passes on    (stopped in
        R9's global-route estimate           repair),
                                             probe
+K5     K4's method on the release           clock tree     -1.3      -2.0         -1.3 (both)  n/a       n/a    20,301      `K5`_
+       build's placement, clock gates       probe
+       split (98 gates, 153 copies)
+K6     K4's method, ungated leaf buffers    clock tree     -5.6      -7.5         -3.1 (both)  n/a       n/a    20,376      `K5`_
+       hung by arrival (90th percentile)    probe
+K7     K5's split and K6's hang, to the     clock tree     -14.9     -85.3        -4.5 (both)  n/a       n/a    20,253      `K5`_
+       leaves' median arrival               probe
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -271,6 +278,7 @@ Records
 * `V2`_: the threshold-voltage ECO on route D11
 * `Q8`_: Q8 and Q9, the whole sign-off runs after the threshold-voltage ECO
 * `A3`_: the threshold-voltage ECO at global route, and the padded read multiplexers
+* `K5`_: K5 to K7, where the tree's skew comes from, and the clock gate split
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -332,3 +340,4 @@ Records
 .. _V2: V2.rst
 .. _Q8: Q8.rst
 .. _A3: A3.rst
+.. _K5: K5.rst
