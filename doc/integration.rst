@@ -334,14 +334,20 @@ Item                    Latest figure                         Run   Reason
 router markers          175 markers, 51 of them shorts: 158   Q9    the read multiplexers of bit 2 of the
                         in about 5 x 10 um of the line store        butterfly's read ports stack across an M5
                         near (132, 68) um, 17 near (153, 72)        strap pair, packed by the slew repair at
-                        um                                          global route (H1)
+                        um                                          global route (H1); with the trees padded,
+                                                                    the markers gather 4 um south on the same
+                                                                    pair (D12, stopped in iteration 7)
 LVS shorts              25, in the same squares               Q9    as for the router markers
 rtl check               117 of 12,627 registers differ        Q9    taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's
                                                                     clone check pass
 core_clk skew at SS     87.6 ps and 398.7 ps of mean          Q9    the wide gate subtrees spread their own
                         insertion, against the tree budget's        registers over 30 to 45 ps, and the other
-                        22 ps and 300 ps                            groups are padded up to them (K4)
+                        22 ps and 300 ps                            groups are padded up to them (K4); with the
+                                                                    wide gates split, 64.4 ps at SS and 62.9 ps
+                                                                    at FF, where the ungated leaf buffers, hung
+                                                                    on gate tree nets of any depth, are the
+                                                                    widest group (probe K5, not in the flow)
 ECO route               its route on D9 took 46 and 43 min    E7    the router's iterations cover the whole
                         for two iterations and stopped with         die, and its pin access covers only the
                         DRT-1231 on an untouched pin; with          new and resized cells; held nets did not

@@ -209,6 +209,15 @@ A3     R9's scan order with padded read     global route   n/a       n/a        
        multiplexers; the ECO's passes on    (stopped in
        R9's global-route estimate           repair),
                                             probe
+R10    R9's scan order, read multiplexer    global route   -8.6      -67.0        +5.3/-9.8    0         n/a    20,290      `D12`_
+       cells padded by 3 sites
+D12    R10, up to 10 router iterations      detailed       n/a       n/a          n/a          n/a       37     n/a         `D12`_
+                                            route,
+                                            stopped in
+                                            iteration 7
+                                            (markers
+                                            after
+                                            iter. 6)
 K5     K4's method on the release           clock tree     -1.3      -2.0         -1.3 (both)  n/a       n/a    20,301      `K5`_
        build's placement, clock gates       probe
        split (98 gates, 153 copies)
@@ -279,6 +288,7 @@ Records
 * `Q8`_: Q8 and Q9, the whole sign-off runs after the threshold-voltage ECO
 * `A3`_: the threshold-voltage ECO at global route, and the padded read multiplexers
 * `K5`_: K5 to K7, where the tree's skew comes from, and the clock gate split
+* `D12`_: R10 and D12, the route of the padded read multiplexers
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -341,3 +351,4 @@ Records
 .. _Q8: Q8.rst
 .. _A3: A3.rst
 .. _K5: K5.rst
+.. _D12: D12.rst
