@@ -1,3 +1,19 @@
+# clock gates whose registers span more than CTS_GATE_SPLIT_UM (half
+# perimeter) or number more than CTS_GATE_SPLIT_SINKS are copied before the
+# tree, one copy for each part of their registers (flow/gate_split.tcl),
+# with no part under CTS_GATE_SPLIT_LEAST registers; 0 leaves them as
+# synthesized. At 40 um the tree's skew at SS fell from 87.6 to 64.4 ps
+# (runs K4 and K5), and global route R12 ends on it at -2.2 ps of setup
+CTS_GATE_SPLIT_UM ?= 40
+CTS_GATE_SPLIT_SINKS ?= 128
+CTS_GATE_SPLIT_LEAST ?= 16
+# ungated leaf buffers hang on the gate tree net, within CTS_LEAF_HANG_UM
+# beyond the nearest, whose arrival suits them best (cts.tcl); 0 takes
+# the nearest net. It is off: the arrival that it estimates before the
+# move leaves out the new wire, and runs K6 and K7 ended with more skew
+CTS_LEAF_HANG_UM ?= 0
+export CTS_GATE_SPLIT_UM CTS_GATE_SPLIT_SINKS CTS_GATE_SPLIT_LEAST CTS_LEAF_HANG_UM
+
 # scan order
 # a chain link whose capture clock would arrive more than SCAN_STEP_SS_PS
 # or SCAN_STEP_FF_PS after its launch clock (with the derate below their
@@ -22,15 +38,19 @@ ROUTE_SETUP_FLOOR_PS ?= -50
 ROUTE_HOLD_MARGIN_PS ?= 5
 ROUTE_SETUP_MARGIN_PS ?= 10
 # sites of padding on each side of the line store's read multiplexer
-# cells from global route on. It is off, because three sites cost 11 ps
-# of setup at global route and have not been routed (run H1).
-READ_MUX_PADDING ?= 0
+# cells from global route on. Three sites cleared route D11's square in
+# route D12 (37 markers after iteration 6 against D11's 203), whose
+# markers then gathered in the strap pair's windows further south
+READ_MUX_PADDING ?= 3
 # sites of padding on each side of the combinational cells in windows
 # along an M5 strap pair, ROUTE_STRAP_MARGIN um each side of it, whose
-# signal pins pass ROUTE_STRAP_PIN_DENSITY per um2. It and the windows'
-# adjustment below are off, because each ended 11 to 14 ps worse in
-# setup at global route than R8 (runs H3 and H4).
-ROUTE_STRAP_PADDING ?= 0
+# signal pins pass ROUTE_STRAP_PIN_DENSITY per um2. With the read
+# multiplexers padded and the clock gates split, three sites end global
+# route R12 at -2.2 ps of setup and -6.2 ps of hold at FF; on the scan
+# order of the unsplit tree (R11) the stage stopped at -86.3 ps, below
+# its setup floor. The windows' adjustment below is off, because it
+# ended 11 ps worse in setup at global route than R8 (run H4).
+ROUTE_STRAP_PADDING ?= 3
 ROUTE_STRAP_MARGIN ?= 1.0
 ROUTE_STRAP_PIN_DENSITY ?= 20
 # share of the tracks on ROUTE_STRAP_LAYERS held back in those windows
@@ -39,16 +59,19 @@ ROUTE_STRAP_ADJUSTMENT ?= 0
 ROUTE_STRAP_LAYERS ?= M4 M5
 # each legalization of the stage sets every cell back to its row's
 # orientation, which undid the tree stage's mirroring of 21,477 cells in
-# run R8; ROUTE_MIRRORING=1 mirrors them again after each one (not yet
-# run through the stage, run H3)
-ROUTE_MIRRORING ?= 0
+# run R8 (run H3); ROUTE_MIRRORING=1 mirrors them again after each one
+# (runs R11 and R12)
+ROUTE_MIRRORING ?= 1
 # the router's iterations are capped so that a database is written in
 # bounded time. Run D2 stopped in its seventh iteration with DRT-0206
 # (checkConnectivity) on six nets at a mask bank's pins, after 1 h 43 min
 # for the first six. At 6 the router's last iteration is numbered 6
 # (run D9 ran iterations 0 to 6 without DRT-0206), and the markers that
-# are left are DRC misses.
-ROUTE_ITERATIONS ?= 6
+# are left are DRC misses. Route D12 still had 37 markers after
+# iteration 6 and went on past it, so the cap is 10; the router stops
+# by itself when no marker is left. The stage keeps its database when
+# DRT-0206 stops it (detail_route.tcl).
+ROUTE_ITERATIONS ?= 10
 # the detailed router's thread count is pinned, so that a route repeats.
 # It was 12 through run D10 and is 14 from run D11, which routed R9 as D10
 # did and gave D10's markers after each of iterations 0 to 3 (29,773,
@@ -124,7 +147,7 @@ gds: $(BUILD)/final.gds
 
 # stamps
 $(BUILD)/stamps/cts: $(BUILD)/7_dplace.odb FORCE
-	@$(STAMP) $@ $(BUILD)/7_dplace.odb flow/cts.tcl flow/clock_split.tcl $(FUNC_SDC)
+	@$(STAMP) $@ $(BUILD)/7_dplace.odb flow/cts.tcl flow/clock_split.tcl flow/gate_split.tcl $(FUNC_SDC) -- $(CTS_GATE_SPLIT_UM) $(CTS_GATE_SPLIT_SINKS) $(CTS_GATE_SPLIT_LEAST) $(CTS_LEAF_HANG_UM)
 $(BUILD)/stamps/scan_order: $(BUILD)/8_cts.odb FORCE
 	@$(STAMP) $@ $(BUILD)/8_cts.odb flow/scan_order.py flow/netlist.py flow/load.tcl $(FUNC_SDC) -- $(SCAN_CHAINS) $(SCAN_STEP_SS_PS) $(SCAN_STEP_FF_PS) $(SCAN_STEP_PENALTY_UM)
 $(BUILD)/stamps/groute: $(BUILD)/8_scan_order.odb FORCE

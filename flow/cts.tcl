@@ -36,6 +36,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gate split
+if {$::env(CTS_GATE_SPLIT_UM) > 0} {
+  source [file join [file dirname [info script]] gate_split.tcl]
+  gate_split $block $::env(CTS_GATE_SPLIT_UM) $::env(CTS_GATE_SPLIT_SINKS) $::env(CTS_GATE_SPLIT_LEAST)
+  detailed_placement
+}
+
 # tree
 # the tree builder takes the 178 clock gates of core_clk for macros and
 # by default clusters them within twice the tallest macro (168 um). That
@@ -135,19 +142,152 @@ foreach top [clock_loads [$block findNet core_clk]] {
 if {![llength $gate_nets]} {
   error "core_clk has no tree net that feeds clock gates"
 }
-foreach leaf $register_leaves {
-  lassign [[$leaf findITerm A] getAvgXY] found x y
-  set nearest ""
-  foreach net $gate_nets {
-    foreach other [$net getITerms] {
-      lassign [$other getAvgXY] found other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $net]
+# With CTS_LEAF_HANG_UM above zero, each ungated leaf buffer is hung on
+# the gate tree net, within that distance beyond the nearest one, whose
+# arrival plus the leaf's own delay comes closest to the 90th percentile
+# of the gated registers' arrivals at SS, instead of on the nearest net:
+# the nearest net's depth decided the ungated registers' arrival and
+# spread them over 47.5 ps at SS in run K4, the widest of any group.
+proc hang_arrival {pin} {
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set found ""
+  set paths [$vertex path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq "SS"} {
+      set time [$path arrival]
+      if {$found eq "" || $time < $found} {
+        set found $time
       }
     }
   }
-  [$leaf findITerm A] connect [lindex $nearest 1]
+  $paths finish
+  if {$found eq ""} {
+    error "no clock arrival at $pin at SS"
+  }
+  return [sta::time_sta_ui $found]
+}
+proc hang_registers {net} {
+  set registers {}
+  set frontier [list $net]
+  while {[llength $frontier]} {
+    set below [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach sink [$below getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set master [[$sink getInst] getMaster]
+      if {[is_register_clock $sink]} {
+        lappend registers "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend frontier [[[$sink getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+set hang [expr {$::env(CTS_LEAF_HANG_UM) > 0}]
+if {$hang} {
+  estimate_parasitics -placement
+  # the report runs the arrival search that the path iterators read
+  report_worst_slack -min -digits 1
+  set net_arrival {}
+  foreach net $gate_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set net_arrival [$net getName] [hang_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set gated {}
+  foreach net $gate_nets {
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [string match ICG* [[[$sink getInst] getMaster] getName]]} {
+        set registers [hang_registers [[[$sink getInst] findITerm GCLK] getNet]]
+        for {set i 0} {$i < [llength $registers]} {incr i 16} {
+          lappend gated [hang_arrival [lindex $registers $i]]
+        }
+      }
+    }
+  }
+  set gated [lsort -real $gated]
+  set leaf_delay {}
+  foreach leaf $register_leaves {
+    set registers [hang_registers [[$leaf findITerm Y] getNet]]
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [hang_arrival $pin]}]
+    }
+    set input [hang_arrival "[$leaf getName]/A"]
+    dict set leaf_delay [$leaf getName] [expr {[llength $registers] ? $total / [llength $registers] - $input : 0.0}]
+  }
+  # the target is the median of the arrivals that the nearest nets give
+  # the leaves, so that the ungated registers keep their typical arrival
+  # and lose their spread
+  set nearest_arrivals {}
+  foreach leaf $register_leaves {
+    lassign [[$leaf findITerm A] getAvgXY] found x y
+    set nearest ""
+    foreach net $gate_nets {
+      foreach other [$net getITerms] {
+        lassign [$other getAvgXY] found other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $net]
+        }
+      }
+    }
+    lappend nearest_arrivals [expr {[dict get $net_arrival [[lindex $nearest 1] getName]] + [dict get $leaf_delay [$leaf getName]]}]
+  }
+  set nearest_arrivals [lsort -real $nearest_arrivals]
+  set hang_target [lindex $nearest_arrivals [expr {[llength $nearest_arrivals] / 2}]]
+  puts [format "leaf hang: gated registers %.1f to %.1f ps at SS (%d sampled), leaves on their nearest nets %.1f to %.1f ps, target %.1f ps" \
+    [lindex $gated 0] [lindex $gated end] [llength $gated] [lindex $nearest_arrivals 0] [lindex $nearest_arrivals end] $hang_target]
+}
+set dbu [$block getDbUnitsPerMicron]
+set hang_misses {}
+foreach leaf $register_leaves {
+  lassign [[$leaf findITerm A] getAvgXY] found x y
+  set distances {}
+  set nearest ""
+  foreach net $gate_nets {
+    set closest ""
+    foreach other [$net getITerms] {
+      lassign [$other getAvgXY] found other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$closest eq "" || $distance < $closest} {
+        set closest $distance
+      }
+    }
+    lappend distances [list $closest $net]
+    if {$nearest eq "" || $closest < [lindex $nearest 0]} {
+      set nearest [list $closest $net]
+    }
+  }
+  set chosen [lindex $nearest 1]
+  if {$hang} {
+    set own [dict get $leaf_delay [$leaf getName]]
+    set best ""
+    foreach pair $distances {
+      lassign $pair distance net
+      if {$distance > [lindex $nearest 0] + $::env(CTS_LEAF_HANG_UM) * $dbu} {
+        continue
+      }
+      set miss [expr {abs([dict get $net_arrival [$net getName]] + $own - $hang_target)}]
+      if {$best eq "" || $miss < $best} {
+        set best $miss
+        set chosen $net
+      }
+    }
+    lappend hang_misses $best
+  }
+  [$leaf findITerm A] connect $chosen
+}
+if {$hang} {
+  set hang_misses [lsort -real $hang_misses]
+  puts [format "leaf hang: %d leaves, expected miss of the target median %.1f ps, worst %.1f ps" \
+    [llength $hang_misses] [lindex $hang_misses [expr {[llength $hang_misses] / 2}]] [lindex $hang_misses end]]
 }
 foreach inst $register_upper {
   set output [[$inst findITerm Y] getNet]
