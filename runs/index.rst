@@ -225,6 +225,22 @@ K6     K4's method, ungated leaf buffers    clock tree     -5.6      -7.5       
        hung by arrival (90th percentile)    probe
 K7     K5's split and K6's hang, to the     clock tree     -14.9     -85.3        -4.5 (both)  n/a       n/a    20,253      `K5`_
        leaves' median arrival               probe
+L7     release build's finished database,   rtl check      n/a       n/a          n/a          n/a       n/a    n/a         `L7`_
+       sign-off 1.6d                        only
+R11    R9's scan order, read multiplexers   global route   -86.3     -2,737.9     -8.0/-19.9   n/a       n/a    20,245      `R12`_
+       and strap windows padded by 3        (stopped at
+       sites, cells mirrored again          the setup
+                                            floor)
+R12    K5's split tree and R11's options    global route   -2.2      -2.2         +6.9/-6.2    0         n/a    20,267      `R12`_
+       (the flow's defaults from 1edfb21)
+K8     K5's split, late ungated leaves      clock tree     -1.3      -2.0         -1.2 (both)  n/a       n/a    20,302      `K8`_
+       hung again (5 ps, 30 um)             probe
+K9     K5's split, clock trim at 12 ps      clock tree     n/a       n/a          n/a          n/a       n/a    n/a         `K8`_
+       with moves up                        probe,
+                                            stopped in
+                                            its trim
+K10    K5's split, clock trim at 12 ps,     clock tree     -13.1     -15.3        -1.0 (both)  n/a       n/a    20,303      `K8`_
+       pads only                            probe
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -289,6 +305,9 @@ Records
 * `A3`_: the threshold-voltage ECO at global route, and the padded read multiplexers
 * `K5`_: K5 to K7, where the tree's skew comes from, and the clock gate split
 * `D12`_: R10 and D12, the route of the padded read multiplexers
+* `L7`_: the rtl check again on the finished release build
+* `R12`_: R11 and R12, padded global routes with and without the clock gate split
+* `K8`_: K8 to K10, late leaves and the clock trim on the split tree
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -352,3 +371,6 @@ Records
 .. _A3: A3.rst
 .. _K5: K5.rst
 .. _D12: D12.rst
+.. _L7: L7.rst
+.. _R12: R12.rst
+.. _K8: K8.rst
