@@ -347,7 +347,10 @@ core_clk skew at SS     87.6 ps and 398.7 ps of mean          Q9    the wide gat
                                                                     wide gates split, 64.4 ps at SS and 62.9 ps
                                                                     at FF, where the ungated leaf buffers, hung
                                                                     on gate tree nets of any depth, are the
-                                                                    widest group (probe K5, not in the flow)
+                                                                    widest group (K5; the split is in the flow
+                                                                    from commit 1edfb21); re-hanging late
+                                                                    leaves and trimming pads did not improve
+                                                                    on it (K8 to K10)
 ECO route               its route on D9 took 46 and 43 min    E7    the router's iterations cover the whole
                         for two iterations and stopped with         die, and its pin access covers only the
                         DRT-1231 on an untouched pin; with          new and resized cells; held nets did not

@@ -2,10 +2,13 @@
 # perimeter) or number more than CTS_GATE_SPLIT_SINKS are copied before the
 # tree, one copy for each part of their registers (flow/gate_split.tcl),
 # with no part under CTS_GATE_SPLIT_LEAST registers; 0 leaves them as
-# synthesized. At 40 um the tree's skew at SS fell from 87.6 to 64.4 ps
-# (runs K4 and K5), and global route R12 ends on it at -2.2 ps of setup
+# synthesized. At 40 um and 128 registers the tree's skew at SS fell from
+# 87.6 to 64.4 ps (runs K4 and K5), and at 32 registers, which also splits
+# the 64-register gates of the mask fetch and the integrator's banks, to
+# 52.4 ps at SS and 30.3 ps at FF (run K11); 16 registers in parts of 8
+# (K12) and 20 um (K13) left more skew than 32
 CTS_GATE_SPLIT_UM ?= 40
-CTS_GATE_SPLIT_SINKS ?= 128
+CTS_GATE_SPLIT_SINKS ?= 32
 CTS_GATE_SPLIT_LEAST ?= 16
 # ungated leaf buffers hang on the gate tree net, within CTS_LEAF_HANG_UM
 # beyond the nearest, whose arrival suits them best (cts.tcl); 0 takes
