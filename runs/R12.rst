@@ -55,7 +55,7 @@ setup at SS after the stage                -2.6 ps (2)     -8.6 ps (14)    -86.3
 setup TNS at SS after the stage            n/a             -67.0 ps        -2,737.9 ps     -2.2 ps
 hold at SS / FF after the stage            +7.1 / -1.3 ps  +5.3 / -9.8 ps  -8.0 / -19.9    +6.9 / -6.2 ps
                                                                            ps               (19 at FF)
-overflow                                   0               0               n/a             0
+overflow after the first route             0               0               0               0
 standard-cell area                         20,230 um2      20,290 um2      20,245 um2      20,267 um2
 time                                       2,264 s, 8      2,374 s, 14     3,004 s, 7      2,460 s, 7
                                            threads         threads         threads         threads
@@ -81,8 +81,11 @@ output:
 =============================================  ==============  ==============  ==============
 Global route                                   R9              R10             R12
 =============================================  ==============  ==============  ==============
-highest bin, pins per um2                      31.1 (131.76,   25.3 (127.44,   22.5 (127.44,
+highest bin, pins per um2                      31.1 (131.76,   25.3 (127.44,   27.0 (116.64,
                                                66.96)          58.32)          56.16)
+second and third highest bins                  n/a             23.8, 23.6      24.4 (129.60,
+                                                                               54.00), 23.8
+                                                                               (177.12, 64.80)
 bins over 20 pins per um2                      24              18              18
 median and 99th percentile, pins per um2       12.4 and 18.9   12.4 and 18.6   12.2 and 18.4
 bin at x 131.76, y 66.96 um (D11's square)     31.1            19.5            20.4
@@ -104,9 +107,12 @@ copies of one gate still take the same clock.
 Outcome
 -------
 
-R12 meets the conditions for a detailed route: no overflow, setup -2.2 ps at SS on one
-endpoint and hold -6.2 ps at FF before the threshold-voltage ECO, and no bin over 22.5
-pins per um2. The flow takes its options as defaults (``CTS_GATE_SPLIT_UM=40``,
+R12 meets the conditions for a detailed route: no overflow, and setup -2.2 ps at SS on one
+endpoint and hold -6.2 ps at FF before the threshold-voltage ECO. Its densest bins
+moved off the strap pair at x 132 um: the highest, 27.0 pins per um2 at x 116.64, y
+56.16 um, lies between the pairs at x 110.4 and 121.2 um. (The commit that made R12's
+options the flow's defaults, 1edfb21, gave 22.5 pins per um2 as R12's highest bin; that
+is its fifth highest, read off a shortened listing.) The flow takes its options as defaults (``CTS_GATE_SPLIT_UM=40``,
 ``READ_MUX_PADDING=3``, ``ROUTE_STRAP_PADDING=3``, ``ROUTE_MIRRORING=1``), so that a
 ``make`` from an empty build folder repeats R12. R11 shows that the strap padding on the
 unsplit tree's placement does not settle and is not taken.

@@ -241,6 +241,14 @@ K9     K5's split, clock trim at 12 ps      clock tree     n/a       n/a        
                                             its trim
 K10    K5's split, clock trim at 12 ps,     clock tree     -13.1     -15.3        -1.0 (both)  n/a       n/a    20,303      `K8`_
        pads only                            probe
+K11    clock gates split at 40 um or 32     clock tree     -1.6      -1.6         +0.8 (both)  n/a       n/a    20,291      `K11`_
+       registers (127 gates, 270 copies)    probe
+K12    split at 40 um or 16 registers,      clock tree     -5.4      -24.6        +2.5 (both)  n/a       n/a    20,721      `K11`_
+       parts of 8 (735 copies)              probe
+K13    split at 20 um or 32 registers       clock tree     -6.6      -20.4        -1.3 (both)  n/a       n/a    20,363      `K11`_
+       (292 copies)                         probe
+R13    the flow of d98ad87 (K11's tree,     global route   -10.5     -10.5        +9.9/-2.2    0         n/a    20,297      `R13`_
+       R12's options) on R9's placement
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -308,6 +316,8 @@ Records
 * `L7`_: the rtl check again on the finished release build
 * `R12`_: R11 and R12, padded global routes with and without the clock gate split
 * `K8`_: K8 to K10, late leaves and the clock trim on the split tree
+* `K11`_: K11 to K13, the clock gate split's limits
+* `R13`_: the flow's global route on K11's tree
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -374,3 +384,5 @@ Records
 .. _L7: L7.rst
 .. _R12: R12.rst
 .. _K8: K8.rst
+.. _K11: K11.rst
+.. _R13: R13.rst
