@@ -336,7 +336,12 @@ router markers          175 markers, 51 of them shorts: 158   Q9    the read mul
                         near (132, 68) um, 17 near (153, 72)        strap pair, packed by the slew repair at
                         um                                          global route (H1); with the trees padded,
                                                                     the markers gather 4 um south on the same
-                                                                    pair (D12, stopped in iteration 7)
+                                                                    pair (D12, stopped in iteration 7); with
+                                                                    the dense strap windows padded as well and
+                                                                    the clock gates split, 555 markers after
+                                                                    iteration 3 against D11's 925, the fullest
+                                                                    bin on the same pair (D13, stopped in
+                                                                    iteration 4)
 LVS shorts              25, in the same squares               Q9    as for the router markers
 rtl check               117 of 12,627 registers differ        Q9    taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's

@@ -249,6 +249,13 @@ K13    split at 20 um or 32 registers       clock tree     -6.6      -20.4      
        (292 copies)                         probe
 R13    the flow of d98ad87 (K11's tree,     global route   -10.5     -10.5        +9.9/-2.2    0         n/a    20,297      `R13`_
        R12's options) on R9's placement
+D13    R12, up to 10 router iterations      detailed       n/a       n/a          n/a          n/a       555    n/a         `D13`_
+                                            route,
+                                            stopped in
+                                            iteration 4
+                                            (markers
+                                            after
+                                            iter. 3)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -318,6 +325,7 @@ Records
 * `K8`_: K8 to K10, late leaves and the clock trim on the split tree
 * `K11`_: K11 to K13, the clock gate split's limits
 * `R13`_: the flow's global route on K11's tree
+* `D13`_: the route of R12
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -386,3 +394,4 @@ Records
 .. _K8: K8.rst
 .. _K11: K11.rst
 .. _R13: R13.rst
+.. _D13: D13.rst
