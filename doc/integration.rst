@@ -338,10 +338,10 @@ router markers          175 markers, 51 of them shorts: 158   Q9    the read mul
                                                                     the markers gather 4 um south on the same
                                                                     pair (D12, stopped in iteration 7); with
                                                                     the dense strap windows padded as well and
-                                                                    the clock gates split, 555 markers after
-                                                                    iteration 3 against D11's 925, the fullest
-                                                                    bin on the same pair (D13, stopped in
-                                                                    iteration 4)
+                                                                    the clock gates split, 159 markers after
+                                                                    iteration 4 against D11's 454, the fullest
+                                                                    bins on the same pair (D13, stopped in
+                                                                    iteration 5)
 LVS shorts              25, in the same squares               Q9    as for the router markers
 rtl check               117 of 12,627 registers differ        Q9    taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's

@@ -249,13 +249,13 @@ K13    split at 20 um or 32 registers       clock tree     -6.6      -20.4      
        (292 copies)                         probe
 R13    the flow of d98ad87 (K11's tree,     global route   -10.5     -10.5        +9.9/-2.2    0         n/a    20,297      `R13`_
        R12's options) on R9's placement
-D13    R12, up to 10 router iterations      detailed       n/a       n/a          n/a          n/a       555    n/a         `D13`_
+D13    R12, up to 10 router iterations      detailed       n/a       n/a          n/a          n/a       159    n/a         `D13`_
                                             route,
                                             stopped in
-                                            iteration 4
+                                            iteration 5
                                             (markers
                                             after
-                                            iter. 3)
+                                            iter. 4)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
