@@ -116,16 +116,18 @@ Clocks
 
 Each clock pin drives one tree, rooted at a BUFx12f buffer. The nine SRAM clock pins
 hang on the core_clk register tree. The tree figures below come from the project's clock
-check on the clock-tree database of C13, with placement parasitics. The routed
-layout's own clock arrivals are in the Liberty views and are not kept in the run records.
+check on the clock-tree database of K4, with placement parasitics; the release build
+repeats K4's tree (87.6 ps of skew and 398.7 ps of mean insertion at SS in Q6, Q8 and
+Q9). The routed layout's own clock arrivals are in the Liberty views and are not kept
+in the run records.
 
 ==========  =====  ============  ============  ===============  ===============  ============
 Clock       Edge   Period func   Period shift  Insertion SS     Insertion FF     Skew SS, FF
 ==========  =====  ============  ============  ===============  ===============  ============
-core_clk    south  1,000 ps      10,000 ps     415.9 to 495.2,  239.5 to 289.2,  79.3, 49.7 ps
-                                               mean 460.8 ps    mean 265.6 ps
+core_clk    south  1,000 ps      10,000 ps     365.2 to 452.8,  219.5 to 279.5,  87.6, 60.0 ps
+                                               mean 398.7 ps    mean 239.5 ps
 ring_clk    north  10,000 ps     10,000 ps     170.5 to 182.3,  94.9 to 102.8,   11.8, 8.0 ps
-                                               mean 175.6 ps    mean 98.3 ps
+                                               mean 175.7 ps    mean 98.3 ps
 ==========  =====  ============  ============  ===============  ===============  ============
 
 ``ring_clk`` is asynchronous to ``core_clk``. Both clocks take 30 ps of setup and 8 ps of
@@ -142,8 +144,9 @@ Each budget is the delay outside the block. It is taken against the mean arrival
 port's clock at the block's registers, with clock gates and macros left out. The
 constraints name the clock pin of the register nearest that mean at every corner as the
 reference pin (the sign-off command's ``at_mean_arrival``). The chip must therefore
-clock the register outside at that arrival, for example 460.8 ps after the core_clk pin
-at SS on C13's tree, and the outside path then has the budget in the table. Every input is
+clock the register outside at that arrival, for example 398.7 ps after the core_clk pin
+at SS on the release build's tree (K4's), and the outside path then has the budget in
+the table. Every input is
 driven by a BUFx2_ASAP7_75t_L cell and every output drives 10 fF in the constraints.
 
 ==================================================  =====  ========  =======  =====  =====================
@@ -187,13 +190,17 @@ Resets
 Each reset pin passes a two-flop synchronizer in both clock domains. The windows in which
 each domain is in reset, and what a reset of one domain does to the other, are given in
 the Varde-DPC interface, section Resets. Each reset must be held low for at least
-8 ring_clk cycles (80 ns), with both clocks running, because the reset acts only through
-the synchronizers. The two resets may be applied together or each alone.
+8 ring_clk cycles (80 ns at 100 MHz), with both clocks running, because the reset acts
+only through the synchronizers. The two resets may be applied together or each alone,
+and a reset may be asserted again at any time after it rises, each time for at least
+the minimum length. ``ring_clk`` runs at a fixed frequency of at most 100 MHz, at which
+the ring domain is timed.
 
 The block is brought up in this order:
 
 1. Start both clocks and hold ``scan_en`` low.
-2. Drive ``core_rst_n`` and ``ring_rst_n`` low for at least 80 ns and release them.
+2. Drive ``core_rst_n`` and ``ring_rst_n`` low for at least 8 ring_clk cycles (80 ns at
+   100 MHz) and release them.
 3. Start the pixel stream no earlier than core_clk edge 3 after ``core_rst_n`` rises, the
    first edge at which a word is taken.
 4. Start the first ring frame no earlier than ring_clk edge 4 after ``ring_rst_n``

@@ -18,7 +18,7 @@ clock. Budgets apply in functional mode unless stated.
 Port                 Dir  Width  Clock      Edge   Budget   Function
 ===================  ===  =====  =========  =====  =======  ========================================
 ``core_clk``         in   1      ..         south  ..       1.0 GHz
-``ring_clk``         in   1      ..         north  ..       100 MHz, asynchronous to ``core_clk``
+``ring_clk``         in   1      ..         north  ..       at most 100 MHz, asynchronous to ``core_clk``
 ``core_rst_n``       in   1      async      south  ..       core reset, active low
 ``ring_rst_n``       in   1      async      south  ..       ring reset, active low
 ``scan_en``          in   1      ..         south  ..       low in functional mode, high in shift
@@ -41,7 +41,8 @@ Port                 Dir  Width  Clock      Edge   Budget   Function
 ``ring_out_data``    out  8      ring_clk   north  4.5 ns   ring byte
 ===================  ===  =====  =========  =====  =======  ========================================
 
-The reset pins are asynchronous. Each passes a two-flop synchronizer in both clock
+``ring_clk`` runs at a fixed frequency of at most 100 MHz, at which the ring domain is
+timed. The reset pins are asynchronous. Each passes a two-flop synchronizer in both clock
 domains, and its timing is given under Resets. In shift mode ``scan_in[0]`` to
 ``scan_in[6]`` and ``scan_out[0]`` to ``scan_out[6]`` are timed to ``core_clk`` and
 ``scan_in[7]`` and ``scan_out[7]`` to ``ring_clk``.
@@ -218,15 +219,17 @@ the node at the ``ring_clk`` edge after byte 6 has been taken. Byte 3 appears on
 ``ring_out_data`` at the 13th edge after the edge that took byte 6, and the answer must
 have reached the node by the edge before. A late answer gives the error bit. The register
 value returned by a read is the one held when the core takes the request, which happens
-between those two edges. For any ``ring_clk`` up to the ``core_clk`` frequency the answer
-is in time, and it is back before the next frame can issue its request.
+between those two edges. For ``ring_clk`` at a fixed frequency of at most 100 MHz, at
+which the ring domain is timed, the answer is in time, and it is back before the next
+frame can issue its request.
 
 The node keeps two answer slots, used by alternate frames addressed to it, because a
 second frame can enter the delay line before the first has left it. A frame addressed to
 this node therefore reuses the slot of the second-last frame addressed to it. Byte 0 of
 such a frame must be taken at least 12 cycles after byte 0 of that earlier frame.
 Otherwise the answers placed in both frames are undefined. Only frames cut short can be
-that close, because two whole frames with their gaps take at least 18 cycles.
+that close, because two whole frames with their gaps take at least 18 cycles. A ring
+reset clears both slots, so frames taken before it do not count.
 
 Registers
 ---------
@@ -346,9 +349,9 @@ Patterns closing early or late
 A pattern closes at its end marker or at its word 1023, whichever comes first. An early
 marker gives a short pattern with the length error. A marker later than word 1023 splits
 the input: the first 1,024 words close as one pattern with the length error, and the
-words up to the marker form a second pattern, also with the length error. Both give
-records and tile points, so every later tile point moves by one scan position until the
-next start flag.
+words after them form new patterns by the rules of the specification, section Pixel
+words. Each of these patterns gives a record and a tile point, so every later tile
+point moves by one scan position for each extra pattern until the next start flag.
 
 Ring access against a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,8 +388,9 @@ input accepted is the one sampled at edge 3 after the rise. A ring frame needs o
 accepted byte with ``ring_in_valid`` low before it, so the first frame parsed after a
 ring reset starts at edge 4 or later.
 
-Each reset must be held low for at least 8 ``ring_clk`` cycles (80 ns). The two resets
-may be applied together or each alone.
+Each reset must be held low for at least 8 ``ring_clk`` cycles (80 ns at 100 MHz). The
+two resets may be applied together or each alone. A reset may be asserted again at any
+time after it rises, each time for at least the minimum length.
 
 =================  ===============================================  =================================================
 Reset              Own domain                                       Other domain

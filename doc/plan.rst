@@ -20,13 +20,14 @@ Names
 Item                                       Name
 =========================================  ==============================================
 Level, top module, sign-off configuration  ``varde_dpc``
-Clocks                                     ``core_clk`` (1.0 GHz), ``ring_clk`` (100 MHz)
+Clocks                                     ``core_clk`` (1.0 GHz), ``ring_clk`` (at most 100 MHz)
 Modes                                      ``func``, ``shift``
 Resets                                     ``core_rst_n``, ``ring_rst_n`` (active low)
 Sizing parameter                           ``BUTTERFLY_UNITS`` (1, legal 1 to 3)
 =========================================  ==============================================
 
-``ring_clk`` is asynchronous to ``core_clk``. In ``shift`` mode both clocks run at
+``ring_clk`` is asynchronous to ``core_clk``. ``ring_clk`` runs at a fixed frequency of
+at most 100 MHz, at which the ring domain is timed. In ``shift`` mode both clocks run at
 100 MHz with ``scan_en`` high.
 
 Number formats
@@ -214,8 +215,9 @@ A record that carries the start flag discards any partly filled tile and becomes
 of the tile with sequence number 0. Each later tile has the next sequence number, modulo
 64, also when it is dropped.
 
-The four tile banks form two pairs. One pair fills while the other is processed. When
-the 1024th point of a tile is written:
+The point of a record is written, and a completed tile swaps, in the cycle in which the
+record reaches the moment queue. The four tile banks form two pairs. One pair fills
+while the other is processed. When the 1024th point of a tile is written:
 
 * if no tile is being processed, the two pairs swap roles, the filled tile starts
   processing with the gains G and G2 copied from ``GAIN``, and filling goes on in the
@@ -327,8 +329,8 @@ The tile time is counted from the swap that starts processing to the cycle in wh
 tile's last phase record leaves, with ``phase_ready`` high throughout. Its goal is
 12,000 cycles. A tile's acquisition takes at least 1,024 x 1,024 cycles. The testbench
 measures it from outside, from the cycle in which the tile's last moment record is on
-``mom_valid`` to the cycle in which its last phase record is taken, which adds the few
-cycles between that record and the swap.
+``mom_valid`` to the cycle in which its last phase record is taken, which is one cycle
+shorter than the tile time.
 
 Control ring
 ------------
@@ -373,8 +375,8 @@ a frame pass unchanged and are not read.
 
 The node reaches the core's registers through one request and one response channel.
 Each holds its data stable and passes a toggle through a two-flop synchronizer. The
-answer reaches the node within the delay line's 16 cycles for any ring_clk up to
-the core_clk frequency.
+answer reaches the node within the delay line's 16 cycles for ring_clk at a fixed
+frequency of at most 100 MHz, at which the ring domain is timed.
 
 Registers
 ~~~~~~~~~
@@ -438,9 +440,9 @@ side of the two ring channels. A reset of one domain therefore leaves the other 
   processing, and after the reset the node parses no frame until it has seen
   ``ring_in_valid`` low.
 
-Each reset must be held low for at least 8 ring_clk cycles (80 ns). Register contents
-after a reset are listed in the interface description. Table contents survive a reset
-but not a scan shift, after which both tables must be reloaded.
+Each reset must be held low for at least 8 ring_clk cycles (80 ns at 100 MHz). Register
+contents after a reset are listed in the interface description. Table contents survive
+a reset but not a scan shift, after which both tables must be reloaded.
 
 Every flop is scanned, in eight chains that are stitched after placement and ordered
 along the clock tree. Chains 0 to 6 hold the core_clk flops and chain 7 the ring_clk
@@ -469,8 +471,9 @@ The integrator's line store takes about 17,000 cells against the plan's 10,000,
 because ASAP7 has no multiplexer cell and every 2:1 select maps to an AND-OR pair, and
 the filter multiply (about 5,300 cells) was not in the plan's table. One butterfly unit
 comes nearest to the planned 51,000 placed cells, and its tile takes 10,994 cycles
-against the goal of 12,000 (in the integrator's unit test two units take 5,877 and
-three 5,249), so ``BUTTERFLY_UNITS`` is 1. The whole-block figure for two units comes
+measured from outside, so a tile time of 10,995 cycles, against the goal of 12,000 (in
+the integrator's unit test two units take 5,877 and three 5,249), so
+``BUTTERFLY_UNITS`` is 1. The whole-block figure for two units comes
 from the first synthesis of the unpipelined RTL. The unit figures were taken with
 ABC's speed script, which has no delay target, and the whole-block figure for one unit
 with the flow's 650 ps delay target, which maps the same RTL to fewer cells (73,197
