@@ -102,9 +102,9 @@ $(BUILD)/stamps/pdn: $(BUILD)/2_floorplan.odb FORCE
 $(BUILD)/stamps/gplace: $(BUILD)/3_pdn.odb FORCE
 	@$(STAMP) $@ $(BUILD)/3_pdn.odb flow/global_place.tcl flow/load.tcl $(FUNC_SDC) -- $(PLACE_DENSITY)
 $(BUILD)/stamps/clone: $(BUILD)/4_gplace.odb FORCE
-	@$(STAMP) $@ $(BUILD)/4_gplace.odb flow/clone.py flow/load.tcl $(FUNC_SDC)
+	@$(STAMP) $@ $(BUILD)/4_gplace.odb flow/clone.py flow/netlist.py flow/load.tcl $(FUNC_SDC)
 $(BUILD)/stamps/scan: $(BUILD)/5_clone.odb FORCE
-	@$(STAMP) $@ $(BUILD)/5_clone.odb flow/scan.py flow/load.tcl -- $(SCAN_CHAINS)
+	@$(STAMP) $@ $(BUILD)/5_clone.odb flow/scan.py flow/netlist.py flow/load.tcl -- $(SCAN_CHAINS)
 $(BUILD)/stamps/dplace: $(BUILD)/6_scan.odb FORCE
 	@$(STAMP) $@ $(BUILD)/6_scan.odb flow/detail_place.tcl flow/load.tcl $(FUNC_SDC)
 

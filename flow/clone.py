@@ -49,33 +49,66 @@ print(f"registers {len(registers)}, reset synchronizer stages {len(first_stages 
       f"over {budget} sinks {len(targets)}")
 
 # cloning
-# the buffer tree left on a target by placement is taken out first, so
-# that each copy drives its own share of the sinks directly
+# the buffer and inverter tree left on a target by placement is taken
+# out first, so that each copy drives its own share of the sinks
+# directly. A sink that sat behind an odd number of inverters is driven
+# through one new inverter for each copy (the tree's own inverter cell,
+# the one nearest the register), so that every sink keeps its polarity.
 rows = []
 clones = []
+inverters = 0
+
+
+def hang(register, register_net, group, inverter_master, name):
+    """Connect a group of (pin, inverted) loads to a register's net."""
+    global inverters
+    inverted = [load for load, flips in group if flips]
+    for load, flips in group:
+        if not flips:
+            load.connect(register_net)
+    if not inverted:
+        return
+    if inverter_master is None:
+        raise SystemExit(f"{register.getName()}: inverted sinks but no inverter in its tree")
+    inverter = odb.dbInst_create(block, inverter_master, name)
+    netlist.input_pin(inverter).connect(register_net)
+    inverted_net = odb.dbNet_create(block, f"{name}_net")
+    netlist.output_pins(inverter)[0].connect(inverted_net)
+    for load in inverted:
+        load.connect(inverted_net)
+    points = [netlist.location(design, load) for load in inverted]
+    inverter.setOrient(register.getOrient())
+    inverter.setLocation(int(sum(p[0] for p in points) / len(points) * scale),
+                         int(sum(p[1] for p in points) / len(points) * scale))
+    inverter.setPlacementStatus("PLACED")
+    inverters += 1
+
+
 for inst, output, count, slack_before in targets:
     net = output.getNet()
     repeaters = []
-    loads = netlist.sinks(design, net, repeaters)
+    loads = netlist.loads(design, net, repeaters)
+    inverter_master = next((repeater.getMaster() for repeater in repeaters
+                            if design.isInverter(repeater.getMaster())), None)
     repeater_nets = [netlist.output_pins(repeater)[0].getNet() for repeater in repeaters]
-    for load in loads:
-        if load.getNet() != net:
-            load.disconnect()
-            load.connect(net)
+    for load, _ in loads:
+        load.disconnect()
     for repeater in repeaters:
         odb.dbInst_destroy(repeater)
     for orphan in repeater_nets:
         if not list(orphan.getITerms()) and not list(orphan.getBTerms()):
             odb.dbNet_destroy(orphan)
 
-    ports = [load for load in loads if isinstance(load, odb.dbBTerm)]
-    points = [(*netlist.location(design, load), load) for load in loads
+    ports = [(load, flips) for load, flips in loads if isinstance(load, odb.dbBTerm)]
+    points = [(*netlist.location(design, load), (load, flips)) for load, flips in loads
               if isinstance(load, odb.dbITerm)]
     groups = split(points, math.ceil(len(loads) / budget))
     here = netlist.location(design, output)
     groups.sort(key=lambda group: math.dist(here, (sum(p[0] for p in group) / len(group),
                                                    sum(p[1] for p in group) / len(group))))
 
+    hang(inst, net, [point[2] for point in groups[0]] + ports, inverter_master,
+         f"{inst.getName()}_clone0_inv")
     for number, group in enumerate(groups[1:], start=1):
         name = f"{inst.getName()}_clone{number}"
         copy = odb.dbInst_create(block, inst.getMaster(), name)
@@ -84,17 +117,16 @@ for inst, output, count, slack_before in targets:
                 copy.findITerm(iterm.getMTerm().getName()).connect(iterm.getNet())
         copy_net = odb.dbNet_create(block, f"{net.getName()}_clone{number}")
         copy.findITerm(output.getMTerm().getName()).connect(copy_net)
-        for _, _, load in group:
-            load.disconnect()
-            load.connect(copy_net)
         x = sum(point[0] for point in group) / len(group)
         y = sum(point[1] for point in group) / len(group)
         copy.setOrient(inst.getOrient())
         copy.setLocation(int(x * scale), int(y * scale))
         copy.setPlacementStatus("PLACED")
+        hang(copy, copy_net, [point[2] for point in group], inverter_master, f"{name}_inv")
         clones.append((inst, copy, len(group), slack_before))
     rows.append((inst, None, len(groups[0]) + len(ports), slack_before))
-    print(f"cloned {inst.getName()}: {count} sinks in {len(groups)} groups")
+    print(f"cloned {inst.getName()}: {count} sinks in {len(groups)} groups, "
+          f"{sum(1 for _, flips in loads if flips)} of them inverted")
 
 # slack after
 design.evalTclString("estimate_parasitics -placement")
@@ -107,6 +139,6 @@ with open(f"{build}/reports/clones.csv", "w", newline="") as handle:
         slack_after = netlist.worst_slack_ps(design, output)
         writer.writerow([inst.getName(), target.getName(), count,
                          f"{slack_before:.1f}", f"{slack_after:.1f}"])
-print(f"clones {len(clones)}")
+print(f"clones {len(clones)}, inverters {inverters}")
 
 design.writeDb(f"{build}/5_clone.odb")

@@ -126,7 +126,7 @@ def table(arguments):
 
     width = max(len(name) for name in after)
     lines = [f"Register copies of {env.get('DESIGN_NAME', 'the design')}: worst setup slack (ps) of the "
-             "paths from each register's output, and its sinks counted through buffers"]
+             "paths from each register's output, and its sinks counted through buffers and inverters"]
     for stage, _ in stages:
         notes = measured[stage][0]
         lines.append(f"{stage:<7} {os.path.basename(notes['database'])}: {notes['timing']}")

@@ -108,8 +108,15 @@ def clock_of(design, inst):
     return found.getName() if found is not None else None
 
 
-def sinks(design, net, repeaters=None):
-    """Input pins and output ports behind a net, through buffers."""
+def loads(design, net, repeaters=None, inverted=False):
+    """(pin, inverted) for each input pin and output port behind a net.
+
+    The count passes through buffers and inverters, because neither
+    shortens the reach of the cell that drives the net; inverted tells
+    whether an odd number of inverters lies between the net and the pin.
+    Each buffer and inverter passed is added to repeaters, nearest first
+    on each path.
+    """
     found = []
     if net is None:
         return found
@@ -117,14 +124,20 @@ def sinks(design, net, repeaters=None):
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if is_repeater(design, inst):
+        if passes(design, inst):
             if repeaters is not None:
                 repeaters.append(inst)
-            found += sinks(design, output_pins(inst)[0].getNet(), repeaters)
+            flips = design.isInverter(inst.getMaster())
+            found += loads(design, output_pins(inst)[0].getNet(), repeaters, inverted != flips)
         else:
-            found.append(iterm)
-    found += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            found.append((iterm, inverted))
+    found += [(bterm, inverted) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
     return found
+
+
+def sinks(design, net, repeaters=None):
+    """Input pins and output ports behind a net, through buffers and inverters."""
+    return [item for item, _ in loads(design, net, repeaters)]
 
 
 def reset_synchronizers(design, registers):

@@ -8,7 +8,7 @@ SELFTEST = $(BUILD)/selftest
 EXPECT_FAIL = scripts/selftest/expect_fail.sh
 BREAK_ODB = $(RUN_PYTHON) scripts/selftest/break_odb.py
 
-SELFTEST_CASES := selftest-slvt selftest-clone selftest-copy selftest-outline selftest-macro selftest-chain \
+SELFTEST_CASES := selftest-slvt selftest-clone selftest-inverter selftest-copy selftest-outline selftest-macro selftest-chain \
   selftest-clock-no-tree selftest-scan-cut selftest-scan-negedge selftest-reset-x
 .PHONY: check-selftest check-selftest-clock check-selftest-clones $(SELFTEST_CASES)
 
@@ -22,6 +22,10 @@ selftest-slvt: $(SELFTEST)/slvt.odb
 selftest-clone: $(SELFTEST)/clone.odb
 	$(EXPECT_FAIL) $(SELFTEST)/clone.log "^FAIL register_fanout_max" \
 	  $(CHECK) scripts/check_fanout.py $(SELFTEST)/clone.odb
+
+selftest-inverter: $(SELFTEST)/inverter.odb
+	$(EXPECT_FAIL) $(SELFTEST)/inverter.log "^FAIL register_fanout_max" \
+	  $(CHECK) scripts/check_fanout.py $(SELFTEST)/inverter.odb
 
 selftest-copy: $(SELFTEST)/copy.odb
 	$(EXPECT_FAIL) $(SELFTEST)/copy.log "^FAIL clones .* 1 differ" \

@@ -19,8 +19,8 @@ import netlist
 design = netlist.open_design(arguments.database, timing=False)
 block = design.getBlock()
 
-# sinks are counted through buffers, because a buffer tree does not
-# shorten the register's own reach
+# sinks are counted through buffers and inverters (netlist.sinks),
+# because neither shortens the register's own reach
 registers = [inst for inst in block.getInsts() if netlist.is_register(design, inst)]
 if not registers:
     sys.exit("FAIL fanout: no registers in the database")

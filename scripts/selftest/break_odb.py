@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "flow"))
 import netlist
 
 parser = argparse.ArgumentParser()
-parser.add_argument("defect", choices=("slvt", "clone", "copy", "outline", "macro", "chain", "clock"))
+parser.add_argument("defect", choices=("slvt", "clone", "inverter", "copy", "outline", "macro", "chain", "clock"))
 parser.add_argument("database")
 parser.add_argument("output")
 arguments = parser.parse_args()
@@ -98,6 +98,58 @@ def clone():
     if sinks <= 32:
         sys.exit(f"break_odb: {original_name} has only {sinks} sinks after the merge")
     print(f"merged {len(clones[original_name])} clones into {original_name}: {moved} sinks moved, {sinks} on its net")
+
+
+# the copies of the register with the most clones merged back as in
+# clone(), with all of its functional loads hung behind one new inverter,
+# so that its own net drives only that inverter and its scan successor
+def inverter():
+    clones = {}
+    for inst in block.getInsts():
+        match = re.fullmatch(r"(.+)_clone\d+", inst.getName())
+        if match:
+            clones.setdefault(match[1], []).append(inst)
+    if not clones:
+        sys.exit("break_odb: no cloned register in the database")
+    original_name = max(clones, key=lambda name: (len(clones[name]), name))
+    original = block.findInst(original_name)
+    if original is None:
+        sys.exit(f"break_odb: clones of {original_name} have no original")
+    target = output_net(original)
+    stage = odb.dbInst_create(block, master("INVx2_ASAP7_75t_R"), "selftest_fanout_inverter")
+    stage.findITerm("A").connect(target)
+    behind = odb.dbNet_create(block, "selftest_fanout_inverter_net")
+    stage.findITerm("Y").connect(behind)
+    stage.setLocation(*original.getLocation())
+    stage.setPlacementStatus("PLACED")
+
+    moved = 0
+    for iterm in input_sinks(target):
+        if iterm.getMTerm().getName() == "SI" or iterm.getInst().getName() == stage.getName():
+            continue
+        iterm.disconnect()
+        iterm.connect(behind)
+        moved += 1
+    for copy in clones[original_name]:
+        net = output_net(copy)
+        if list(net.getBTerms()):
+            sys.exit(f"break_odb: {copy.getName()} drives a port")
+        scan_input = copy.findITerm("SI").getNet()
+        for iterm in input_sinks(net):
+            iterm.disconnect()
+            if iterm.getMTerm().getName() == "SI":
+                iterm.connect(scan_input)
+            else:
+                iterm.connect(behind)
+                moved += 1
+        odb.dbInst_destroy(copy)
+        odb.dbNet_destroy(net)
+    direct = len(input_sinks(target))
+    if direct > 2 or len(input_sinks(behind)) <= 32:
+        sys.exit(f"break_odb: {original_name} drives {direct} pins and its inverter "
+                 f"{len(input_sinks(behind))}, not a case for the check")
+    print(f"merged {len(clones[original_name])} clones into {original_name}: {moved} pins behind one "
+          f"inverter, {direct} pins on its own net")
 
 
 # the first register clone takes its data from its scan neighbour's net
@@ -199,6 +251,6 @@ def clock():
     print(f"{leaf.getName()} clocked through 8 more BUFx2")
 
 
-defects = {"slvt": slvt, "clone": clone, "copy": copy, "outline": outline, "macro": macro, "chain": chain, "clock": clock}
+defects = {"slvt": slvt, "clone": clone, "inverter": inverter, "copy": copy, "outline": outline, "macro": macro, "chain": chain, "clock": clock}
 defects[arguments.defect]()
 design.writeDb(arguments.output)
