@@ -323,15 +323,19 @@ reads the written SDC instead.
 The clone list (``flow/clone_list.py``) has one row for each cloned register and for
 each copy, with the sinks that it drives and its worst setup slack at SS before the
 cloning (``4_gplace.odb``), after it (``5_clone.odb``), both on placement parasitics with
-ideal clocks, and on the final database with the SS SPEF and propagated clocks. No
-core_clk register but the reset synchronizer stages drives more than 32 sinks after
-placement (``scripts/check_fanout.py``, 32 at most in P10). The clone check on Q9's
-database counts 379 copies.
+ideal clocks, and on the final database with the SS SPEF and propagated clocks. Sinks
+are counted through buffers and inverters. The release build's list, made when the
+count passed through buffers only, has 379 copies, and its placement has 104 core_clk
+registers over 32 sinks by the present count (run P11), which the list leaves out. The
+flow's cloning from commit a2f08b7 gives 483 copies, each driving its inverted loads
+through an inverter of its own, and leaves no core_clk register but the reset
+synchronizer stages over 32 sinks after placement (``scripts/check_fanout.py``, P11);
+that layout is not yet routed, so no hand-off view holds it.
 
 Open items
 ----------
 
-The block is not signed off. The first four items stand in ``signoff/pending`` with
+The block is not signed off. The first five items stand in ``signoff/pending`` with
 these figures, and the last one is open in the flow. Setup, hold, slew and port skew,
 open in Q6, were mended by the threshold-voltage ECO (V2, Q8, Q9).
 
@@ -363,6 +367,11 @@ core_clk skew at SS     87.6 ps and 398.7 ps of mean          Q9    the wide gat
                                                                     from commit 1edfb21); re-hanging late
                                                                     leaves and trimming pads did not improve
                                                                     on it (K8 to K10)
+register fanout         104 core_clk registers over 32        P11   the release build's fanout check and
+                        sinks, worst 93, counted through            cloning counted through buffers only; the
+                        buffers and inverters                       flow's cloning from commit a2f08b7 leaves
+                                                                    none over 32 on its placement (P11), which
+                                                                    is not yet routed
 ECO route               its route on D9 took 46 and 43 min    E7    the router's iterations cover the whole
                         for two iterations and stopped with         die, and its pin access covers only the
                         DRT-1231 on an untouched pin; with          new and resized cells; held nets did not

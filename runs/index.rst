@@ -256,6 +256,11 @@ D13    R12, up to 10 router iterations      detailed       n/a       n/a        
                                             (markers
                                             after
                                             iter. 4)
+P11    cloning counted through inverters    detailed       +1.8      0.0          n/a          n/a       n/a    19,398      `P11`_
+       (361 targets, 483 copies, 321        placement
+       inverters); fanout check: none over
+       32; ae45d7a's placement: 104 over
+C14    P11, the flow's split tree           clock tree     -0.7      -0.7         +1.9 (both)  n/a       n/a    20,340      `P11`_
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -326,6 +331,7 @@ Records
 * `K11`_: K11 to K13, the clock gate split's limits
 * `R13`_: the flow's global route on K11's tree
 * `D13`_: the route of R12
+* `P11`_: P11 and C14, the register fanout counted through inverters
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -395,3 +401,4 @@ Records
 .. _K11: K11.rst
 .. _R13: R13.rst
 .. _D13: D13.rst
+.. _P11: P11.rst
