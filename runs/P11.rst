@@ -1,5 +1,5 @@
-P11 and C14: the register fanout counted through inverters
-==========================================================
+P11, C14 and R14: the register fanout counted through inverters
+==================================================================
 
 The requirements allow no core_clk register but the reset synchronizer more than 32
 sinks after placement. Up to commit ae45d7a the fanout check, the cloning stage and the
@@ -113,3 +113,32 @@ clock check on ``8_cts.odb``:
 The SRAM clock advance at FF is 57.0 to 82.4 ps. Against K11 (the same flow's tree on
 the release build's placement: 52.4 / 381.8 ps at SS, 30.3 ps at FF) the skew is
 3.6 ps higher at SS and 6.9 ps at FF.
+
+R14: scan order and global route on C14
+---------------------------------------
+
+``make groute`` on a2f08b7 after C14 (8 threads). The scan order moved 11,787 links and
+removed 2,430 hold buffers (124 s); after it the scan inputs' hold is +12.6 ps at SS and
++1.1 ps at FF. The global route (848 s) padded 2,751 read multiplexer cells and 20 to 88
+cells of the strap windows in each round, and ended with no overflow (M2 40.6%, M3
+32.3%, M4 24.1%) on 635,384 um of first route:
+
+.. code-block:: text
+
+   corner repaired SS max: worst -17.8 ps, 2 endpoints
+   corner repaired SS min: worst 9.2 ps, 0 endpoints
+   corner repaired FF max: worst 169.3 ps, 0 endpoints
+   corner repaired FF min: worst -20.0 ps, 19 endpoints
+
+The setup misses are ``row_product_low[29]`` of the pattern accumulator (-17.8 ps, the
+endpoint of R12's and R13's single miss) and ``engine_data[97]`` (-7.6 ps). 16 of the 19
+hold misses at FF are the operand registers of moment lane 15 (``operand_pixel`` and
+``operand_weight``, -0.6 to -20.0 ps); the others are ``input_pattern_end`` (-1.4 ps)
+and ``compute[1827]`` of the line store (-1.2 ps). R13, the same flow on the release
+build's placement, ended at -10.5 ps of setup and -2.2 ps of hold at FF, one endpoint
+each.
+
+Signal pin density on 2.16 um bins outside the macros (``runs/D12_bins.py``): the
+densest bin is 25.1 pins per um2 at x 123.12, y 75.60 um, as in R13, 20 bins are over
+20 (R13: 17), and the bin at x 133.92, y 58.32 um, on the strap pair at x 132 um where
+route D13 left its fullest marker bins, reads 24.4.

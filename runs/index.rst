@@ -261,6 +261,7 @@ P11    cloning counted through inverters    detailed       +1.8      0.0        
        inverters); fanout check: none over
        32; ae45d7a's placement: 104 over
 C14    P11, the flow's split tree           clock tree     -0.7      -0.7         +1.9 (both)  n/a       n/a    20,340      `P11`_
+R14    C14, the flow of a2f08b7             global route   -17.8     -25.5        +9.2/-20.0   0         n/a    20,340      `P11`_
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -331,7 +332,7 @@ Records
 * `K11`_: K11 to K13, the clock gate split's limits
 * `R13`_: the flow's global route on K11's tree
 * `D13`_: the route of R12
-* `P11`_: P11 and C14, the register fanout counted through inverters
+* `P11`_: P11, C14 and R14, the register fanout counted through inverters
 
 .. _S1: S1.rst
 .. _P2: P2.rst
