@@ -93,6 +93,27 @@ SIGNOFF PARTIAL with its 5 checks passed. The sign-off command's equiv check alo
 P11's placed netlist (``signoff run --only equiv -D layout=build/varde_dpc/7_dplace``):
 ``PASS equiv 6 of 6 items passed``, so the new inverters keep every load's polarity.
 
+The sign-off command's rtl check, whose item stands in ``signoff/pending`` as a 'tool:'
+row, was tried again alone on the placed databases (``--only rtl``, version 1.6d):
+
+=======================================  ==================  ==================
+rtl check on 7_dplace.odb                ae45d7a             a2f08b7 (P11)
+=======================================  ==================  ==================
+registers that fail                      117 of 12,627       6,529 of 12,254
+differ                                   21                  95
+unmatched                                96                  6,434
+undecided (passed on random runs)        929                 219
+final registers without a partner        176                 1,406
+=======================================  ==================  ==================
+
+On a2f08b7's placement 366 of those without a partner are copies and 1,033 are
+registers that the RTL holds under the same name, such as the butterfly's
+``read_lower`` and ``read_upper`` (64 each) and the multipliers' ``product`` and
+``partial`` registers, which the RTL side lists as its own without a partner. With the
+321 new inverters and their nets renamed (``clone_inverter_N``) the check gave the same
+6,529, so the names of the new cells are not what it trips on. The equiv check proves
+the same placed netlist equal to the synthesized one (above).
+
 C14: the tree stage on P11
 --------------------------
 
@@ -134,7 +155,15 @@ The setup misses are ``row_product_low[29]`` of the pattern accumulator (-17.8 p
 endpoint of R12's and R13's single miss) and ``engine_data[97]`` (-7.6 ps). 16 of the 19
 hold misses at FF are the operand registers of moment lane 15 (``operand_pixel`` and
 ``operand_weight``, -0.6 to -20.0 ps); the others are ``input_pattern_end`` (-1.4 ps)
-and ``compute[1827]`` of the line store (-1.2 ps). R13, the same flow on the release
+and ``compute[1827]`` of the line store (-1.2 ps). The worst path, read with
+``report_checks -path_delay min`` at FF on ``9_grt.odb`` with the global-route
+estimate, goes from ``g_lane[15].u_lane.pixel[9]`` through one inverter (41.7 ps from
+clock pin to D) to ``operand_pixel[9]``; its launch clock passes a copy of the mask
+fetch's pixel gate (``u_pixel_gate.u_icg_split_6``, 13.4 ps) and reaches the flop at
+203.9 ps, its capture clock passes lane 15's operand gate (``u_operand_gate.u_icg``,
+77.0 ps from the branch buffer's output to the gated clock) and reaches it at 263.5
+ps. The last hold repair of the stage inserted 188 buffers and the setup and slew
+rounds after it ended there. R13, the same flow on the release
 build's placement, ended at -10.5 ps of setup and -2.2 ps of hold at FF, one endpoint
 each.
 
