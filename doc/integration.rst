@@ -9,13 +9,12 @@ its ports is given in the Varde-DPC interface, and the ring protocol and the reg
 are described there in sections Control ring and Registers.
 
 Every figure below names the run that made it in the run records. The latest whole
-sign-off run is Q9, on route D11 of the release build finished through the
-threshold-voltage ECO (69 cells swapped between threshold voltages, no wire changed),
-made by ``make signoff`` on commit 11f6be1 in the release build's folder (run Q8 gives
-how the build was made, and Q8, on commit 65f4ab0, the same figures; Q6 is the same
-build's run before the ECO, on commit 0b6fcb5). The SRAM macros have
-typical-only timing views and an assumed power, so the timing, power and IR figures are
-estimates, and they are marked as such below.
+sign-off run is Q10, ``make signoff`` on commit f05f186 (flow of a2f08b7: placement P11,
+whose cloning counts a register's sinks through buffers and inverters, tree C14, global
+route R14, route D14 and the threshold-voltage ECO). The SRAM macros have typical-only
+timing views and an assumed power, so the timing, power and IR figures are estimates,
+and they are marked as such below. No hand-off view of Q10's layout is part of a
+release; release 1.0's views are those of route D11 (see Hand-off views).
 
 Outline
 -------
@@ -26,15 +25,15 @@ Varde-DPC specification, section Floorplan. The origin is the lower-left corner 
 ==================================  ===========================  ======
 Item                                Value                        Run
 ==================================  ===========================  ======
-die                                 224.64 x 151.20 um           Q9
-die area                            33,966 um2 (33,965.6)        Q9
-core                                220.32 x 146.88 um           Q9
-core area                           32,361 um2 (32,360.6)        Q9
-core margin, every side             2.16 um                      Q9
-placed cells                        70,532                       Q9
-standard-cell area                  11,324 um2                   Q9
-macro area (LEF outlines)           8,778 um2                    Q9
-utilization, start and placed       56.2% and 59.8%              Q9
+die                                 224.64 x 151.20 um           Q10
+die area                            33,966 um2 (33,965.6)        Q10
+core                                220.32 x 146.88 um           Q10
+core area                           32,361 um2 (32,360.6)        Q10
+core margin, every side             2.16 um                      Q10
+placed cells                        69,935                       Q10
+standard-cell area                  11,434 um2                   Q10
+macro area (LEF outlines)           8,778 um2                    Q10
+utilization, start and placed       56.2% and 59.9%              Q10
 ==================================  ===========================  ======
 
 The macros are placed by ``flow/floorplan.py`` at fixed places. Their origins, as the
@@ -116,26 +115,28 @@ Clocks
 
 Each clock pin drives one tree, rooted at a BUFx12f buffer. The nine SRAM clock pins
 hang on the core_clk register tree. The tree figures below come from the project's clock
-check on the clock-tree database of K4, with placement parasitics; the release build
-repeats K4's tree (87.6 ps of skew and 398.7 ps of mean insertion at SS in Q6, Q8 and
-Q9). The routed layout's own clock arrivals are in the Liberty views and are not kept
-in the run records.
+check on the clock-tree database of C14, with placement parasitics, in Q10's make (the
+release build's tree, K4's, had 87.6 ps of skew and 398.7 ps of mean insertion at SS).
+The routed layout's own clock arrivals are in the Liberty views and are not kept in the
+run records.
 
 ==========  =====  ============  ============  ===============  ===============  ============
 Clock       Edge   Period func   Period shift  Insertion SS     Insertion FF     Skew SS, FF
 ==========  =====  ============  ============  ===============  ===============  ============
-core_clk    south  1,000 ps      10,000 ps     365.2 to 452.8,  219.5 to 279.5,  87.6, 60.0 ps
-                                               mean 398.7 ps    mean 239.5 ps
-ring_clk    north  10,000 ps     10,000 ps     170.5 to 182.3,  94.9 to 102.8,   11.8, 8.0 ps
-                                               mean 175.7 ps    mean 98.3 ps
+core_clk    south  1,000 ps      10,000 ps     357.4 to 413.5,  210.4 to 247.6,  56.0, 37.2 ps
+                                               mean 384.6 ps    mean 229.4 ps
+ring_clk    north  10,000 ps     10,000 ps     155.5 to 174.0,  86.5 to 97.1,    18.5, 10.6 ps
+                                               mean 164.2 ps    mean 91.6 ps
 ==========  =====  ============  ============  ===============  ===============  ============
 
 ``ring_clk`` is asynchronous to ``core_clk``. Both clocks take 30 ps of setup and 8 ps of
 hold uncertainty, with a 5% derate on cells and nets and 10% on the SRAM macros. Setup
-is met at SS (0.63 V, 100 C) and hold is checked at SS, TT and FF. The clock pins of the
-registers read at most 56.8 ps of slew at TT against the 60 ps limit (Q9). The core_clk
-skew of 87.6 ps at SS (K4, and the same on the release build's tree in Q6, Q8 and Q9) misses the specification's clock tree budget of 22 ps (see Open
-items).
+is met at SS (0.63 V, 100 C) and hold is checked at SS, TT and FF. In Q10, 6 of the
+12,909 register clock pins read more than the 60 ps slew limit at TT, at most 89.5 ps
+(``u_moment_path.u_mask_fetch.g_lane[8].weight_bank[0]``), and stand in
+``signoff/pending``. The core_clk skew of 56.0 ps at SS (C14, the tree of Q10; 87.6 ps
+on the release build's tree, K4's) misses the specification's clock tree budget of
+22 ps (see Open items).
 
 Port budgets
 ------------
@@ -144,9 +145,8 @@ Each budget is the delay outside the block. It is taken against the mean arrival
 port's clock at the block's registers, with clock gates and macros left out. The
 constraints name the clock pin of the register nearest that mean at every corner as the
 reference pin (the sign-off command's ``at_mean_arrival``). The chip must therefore
-clock the register outside at that arrival, for example 398.7 ps after the core_clk pin
-at SS on the release build's tree (K4's), and the outside path then has the budget in
-the table. Every input is
+clock the register outside at that arrival, for example 384.6 ps after the core_clk pin
+at SS on C14's tree, and the outside path then has the budget in the table. Every input is
 driven by a BUFx2_ASAP7_75t_L cell and every output drives 10 fF in the constraints.
 
 ==================================================  =====  ========  =======  =====  =====================
@@ -336,42 +336,29 @@ Open items
 ----------
 
 The block is not signed off. The first five items stand in ``signoff/pending`` with
-these figures, and the last one is open in the flow. Setup, hold, slew and port skew,
-open in Q6, were mended by the threshold-voltage ECO (V2, Q8, Q9).
+these figures, and the last one is open in the flow. Route D14 ended with no router
+marker and Q10's LVS trace with no short, so the markers and shorts of the release
+build (175 and 25 in Q9) have left the list.
 
 ======================  ====================================  ====  ============================================
 Item                    Latest figure                         Run   Reason
 ======================  ====================================  ====  ============================================
-router markers          175 markers, 51 of them shorts: 158   Q9    the read multiplexers of bit 2 of the
-                        in about 5 x 10 um of the line store        butterfly's read ports stack across an M5
-                        near (132, 68) um, 17 near (153, 72)        strap pair, packed by the slew repair at
-                        um                                          global route (H1); with the trees padded,
-                                                                    the markers gather 4 um south on the same
-                                                                    pair (D12, stopped in iteration 7); with
-                                                                    the dense strap windows padded as well and
-                                                                    the clock gates split, 159 markers after
-                                                                    iteration 4 against D11's 454, the fullest
-                                                                    bins on the same pair (D13, stopped in
-                                                                    iteration 5)
-LVS shorts              25, in the same squares               Q9    as for the router markers
-rtl check               117 of 12,627 registers differ        Q9    taken as the check's own fault from the
+hold at FF              -4.7 ps on 7 of 27,066 endpoints      Q10   the operand registers of moment lane 15
+                                                                    take their clock through the lane's operand
+                                                                    gate, about 77 ps at FF after the branch
+                                                                    buffer (R14); the threshold-voltage ECO
+                                                                    mended 167 of 174 endpoints
+slew                    6 pins over 320 ps at SS, worst       Q10   scan enable pins of two split copies of the
+                        323.9 ps                                    line store's transfer gate, and one logic
+                                                                    pin
+clock pin slew at TT    6 of 12,909 pins over 60 ps, worst    Q10   registers of the mask fetch's lane 8 weight
+                        89.5 ps                                     bank
+rtl check               6,521 of 12,251 registers differ      Q10   taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's
                                                                     clone check pass
-core_clk skew at SS     87.6 ps and 398.7 ps of mean          Q9    the wide gate subtrees spread their own
-                        insertion, against the tree budget's        registers over 30 to 45 ps, and the other
-                        22 ps and 300 ps                            groups are padded up to them (K4); with the
-                                                                    wide gates split, 64.4 ps at SS and 62.9 ps
-                                                                    at FF, where the ungated leaf buffers, hung
-                                                                    on gate tree nets of any depth, are the
-                                                                    widest group (K5; the split is in the flow
-                                                                    from commit 1edfb21); re-hanging late
-                                                                    leaves and trimming pads did not improve
-                                                                    on it (K8 to K10)
-register fanout         104 core_clk registers over 32        P11   the release build's fanout check and
-                        sinks, worst 93, counted through            cloning counted through buffers only; the
-                        buffers and inverters                       flow's cloning from commit a2f08b7 leaves
-                                                                    none over 32 on its placement (P11), which
-                                                                    is not yet routed
+core_clk skew at SS     56.0 ps and 384.6 ps of mean          C14   the split tree (K11) on P11's placement;
+                        insertion, against the tree budget's        the release build's tree had 87.6 ps and
+                        22 ps and 300 ps                            398.7 ps (K4)
 ECO route               its route on D9 took 46 and 43 min    E7    the router's iterations cover the whole
                         for two iterations and stopped with         die, and its pin access covers only the
                         DRT-1231 on an untouched pin; with          new and resized cells; held nets did not

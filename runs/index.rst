@@ -262,6 +262,10 @@ P11    cloning counted through inverters    detailed       +1.8      0.0        
        32; ae45d7a's placement: 104 over
 C14    P11, the flow's split tree           clock tree     -0.7      -0.7         +1.9 (both)  n/a       n/a    20,340      `P11`_
 R14    C14, the flow of a2f08b7             global route   -17.8     -25.5        +9.2/-20.0   0         n/a    20,340      `P11`_
+D14    R14, up to 10 router iterations      detailed       n/a       n/a          n/a          n/a       0      n/a         `Q10`_
+                                            route
+Q10    D14 after the threshold-voltage      whole          +5.9      0.0          +14.1/-4.7   n/a       0      11,434      `Q10`_
+       ECO (342 swaps), commit f05f186      sign-off
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -333,6 +337,7 @@ Records
 * `R13`_: the flow's global route on K11's tree
 * `D13`_: the route of R12
 * `P11`_: P11, C14 and R14, the register fanout counted through inverters
+* `Q10`_: D14 and Q10, the route and whole sign-off run of the cloning through inverters
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -403,3 +408,4 @@ Records
 .. _R13: R13.rst
 .. _D13: D13.rst
 .. _P11: P11.rst
+.. _Q10: Q10.rst
