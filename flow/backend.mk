@@ -85,15 +85,29 @@ ROUTE_ITERATIONS ?= 10
 ROUTE_THREADS := 14
 export ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_MARGIN_PS ROUTE_SETUP_MARGIN_PS READ_MUX_PADDING ROUTE_STRAP_PADDING ROUTE_STRAP_MARGIN ROUTE_STRAP_PIN_DENSITY ROUTE_STRAP_ADJUSTMENT ROUTE_STRAP_LAYERS ROUTE_MIRRORING ROUTE_ITERATIONS
 
-# the ECO stage repairs slew, setup and hold on the routed database's
-# extracted timing and routes the new and stripped nets (ECO=1). Its
-# router stopped with DRT-1231 on two register D pins without an access
-# point in run E4; eco_route.tcl now strips such nets and starts the
-# router again. Its route has not completed on this block (runs E7 and
-# E8: 1,305 and 9,700 markers after a first iteration of 40 to 46 min),
-# so it is off by default (as in runs Q4 to Q6), and a clean make signoff
-# ends in bounded time.
+# the ECO stage (ECO=1) repairs slew by buffers (repair_design, with
+# margins in percent of the limits) and parts the clock leaves that
+# leave a register clock pin over ECO_CLOCK_SLEW_PS at its worst corner
+# (flow/eco.tcl) on the routed database's extracted timing, and routes
+# the new and stripped nets; its setup and hold repair by buffers is off
+# (ECO_REPAIR_TIMING=0), because the threshold-voltage ECO follows it.
+# Its router stopped with DRT-1231 on two register D pins without an
+# access point in run E4; eco_route.tcl now strips such nets and starts
+# the router again. With the timing repair on, it touched 234 nets, and
+# its route did not complete (runs E7 and E8: 1,305 and 9,700 markers
+# after a first iteration of 40 to 46 min). On route D14 it touched 28
+# nets (14 slew buffers, 3 clock leaves parted), and its router left
+# 2,747 and 1,993 markers after iterations 0 and 1 (22 min each), then
+# stopped with DRT-1231 on an untouched scan enable pin; the next attempt
+# was stopped in its iteration 1 for time (run E10). It stays off, so
+# that a clean make signoff ends in bounded time.
 ECO ?= 0
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+ECO_CLOCK_SLEW_PS ?= 55
+ECO_CLOCK_BUFFER ?= BUFx6f_ASAP7_75t_L
+ECO_REPAIR_TIMING ?= 0
+export ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CLOCK_SLEW_PS ECO_CLOCK_BUFFER ECO_REPAIR_TIMING
 ECO_ITERATIONS ?= 10
 # the router sessions that the ECO route may take, each after stripping
 # the nets whose pins had no access point in the one before
@@ -114,14 +128,24 @@ ECO_VT_SLEW_LIMIT_PS ?= 320
 ECO_VT_SLEW_MARGIN_PS ?= 10
 ECO_VT_CLOCK_SLEW_PS ?= 50
 ECO_VT_PASSES ?= 3
+# the most registers below a clock buffer or gate on a hold path's clock
+# path that its swap may move (mend_hold_clock_path)
+ECO_VT_CLOCK_SUBTREE ?= 64
 # port registers within 5% of the period of their clock's mean arrival
 ECO_VT_PORT_SKEW_PS ?= 50
 ECO_VT_PORT_SKEW_MARGIN_PS ?= 2
-export ECO_VT_SETUP_MARGIN_PS ECO_VT_HOLD_MARGIN_PS ECO_VT_SLEW_LIMIT_PS ECO_VT_SLEW_MARGIN_PS ECO_VT_CLOCK_SLEW_PS ECO_VT_PASSES ECO_VT_PORT_SKEW_PS ECO_VT_PORT_SKEW_MARGIN_PS
+export ECO_VT_CLOCK_SUBTREE ECO_VT_SETUP_MARGIN_PS ECO_VT_HOLD_MARGIN_PS ECO_VT_SLEW_LIMIT_PS ECO_VT_SLEW_MARGIN_PS ECO_VT_CLOCK_SLEW_PS ECO_VT_PASSES ECO_VT_PORT_SKEW_PS ECO_VT_PORT_SKEW_MARGIN_PS
+# the threshold-voltage ECO reads the ECO stage's route when ECO=1, and
+# the route stage's otherwise (ECO_VT_INPUT.odb and ECO_VT_INPUT.spef)
 ifeq ($(ECO),1)
-export FINISH_INPUT := $(BUILD)/11_eco.odb
-else ifeq ($(ECO_VT),1)
+export ECO_VT_INPUT := $(BUILD)/11_eco
+else
+export ECO_VT_INPUT := $(BUILD)/10_route
+endif
+ifeq ($(ECO_VT),1)
 export FINISH_INPUT := $(BUILD)/11_vt.odb
+else ifeq ($(ECO),1)
+export FINISH_INPUT := $(BUILD)/11_eco.odb
 else
 export FINISH_INPUT := $(BUILD)/10_route.odb
 endif
@@ -160,11 +184,11 @@ $(BUILD)/stamps/route: $(BUILD)/9_grt.odb FORCE
 $(BUILD)/stamps/extract: $(BUILD)/10_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/10_route.odb flow/extract.tcl flow/via_rc.tcl
 $(BUILD)/stamps/eco: $(BUILD)/10_route.spef FORCE
-	@$(STAMP) $@ $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
+	@$(STAMP) $@ $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco.tcl $(FUNC_SDC) -- $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_CLOCK_SLEW_PS) $(ECO_CLOCK_BUFFER) $(ECO_REPAIR_TIMING)
 $(BUILD)/stamps/eco_route: $(BUILD)/11_eco_placed.odb FORCE
 	@$(STAMP) $@ $(BUILD)/11_eco_placed.odb flow/eco_route.tcl flow/via_rc.tcl $(FUNC_SDC) -- $(ECO_ITERATIONS) $(ECO_ACCESS_ATTEMPTS) $(ROUTE_THREADS) $(ROUTE_ADJUSTMENT) $(ROUTE_ADJUSTMENT_M2)
-$(BUILD)/stamps/eco_vt: $(BUILD)/10_route.spef FORCE
-	@$(STAMP) $@ $(BUILD)/10_route.odb $(BUILD)/10_route.spef flow/eco_vt.tcl $(FUNC_SDC) -- $(ECO_VT_SETUP_MARGIN_PS) $(ECO_VT_HOLD_MARGIN_PS) $(ECO_VT_SLEW_LIMIT_PS) $(ECO_VT_SLEW_MARGIN_PS) $(ECO_VT_CLOCK_SLEW_PS) $(ECO_VT_PASSES) $(ECO_VT_PORT_SKEW_PS) $(ECO_VT_PORT_SKEW_MARGIN_PS)
+$(BUILD)/stamps/eco_vt: $(ECO_VT_INPUT).spef FORCE
+	@$(STAMP) $@ $(ECO_VT_INPUT).odb $(ECO_VT_INPUT).spef flow/eco_vt.tcl $(FUNC_SDC) -- $(ECO_VT_SETUP_MARGIN_PS) $(ECO_VT_HOLD_MARGIN_PS) $(ECO_VT_SLEW_LIMIT_PS) $(ECO_VT_SLEW_MARGIN_PS) $(ECO_VT_CLOCK_SLEW_PS) $(ECO_VT_PASSES) $(ECO_VT_PORT_SKEW_PS) $(ECO_VT_PORT_SKEW_MARGIN_PS) $(ECO_VT_CLOCK_SUBTREE)
 $(BUILD)/stamps/finish: $(FINISH_INPUT) FORCE
 	@$(STAMP) $@ $(FINISH_INPUT) flow/finish.tcl
 $(BUILD)/stamps/gds: $(BUILD)/final.odb FORCE
@@ -215,6 +239,9 @@ $(BUILD)/11_eco.odb: $(BUILD)/stamps/eco_route
 	done; \
 	test -f $@ || { echo "eco_route: DRT-1231 still after $(ECO_ACCESS_ATTEMPTS) attempts"; exit 1; }; \
 	grep -E "^(worst slack|tns)|^eco:|DRT-0199" $(LOG)/11_eco_route_$$attempt.log | tail -8
+
+# eco_route.tcl writes the extraction of its route beside it
+$(BUILD)/11_eco.spef: $(BUILD)/11_eco.odb ;
 
 # final.def and final.v are written beside final.odb
 $(BUILD)/final.odb: $(BUILD)/stamps/finish

@@ -46,9 +46,11 @@ if {$stripped > 0} {
 }
 
 # route
-# the router keeps the wires of every net that still has them through
-# its first three iterations and lays only the new and stripped nets;
-# the later iterations repair the markers that are left
+# the router's iterations cover the whole die, as in the route stage
+# (run E7): on route D14 with 28 nets touched (run E10), its first
+# iteration left 2,747 markers, 1,820 of the 1,993 after the second on
+# clock nets that the ECO had not touched, most against the supply rails
+# on M1 and M2
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1} message]

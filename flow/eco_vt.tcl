@@ -17,9 +17,11 @@
 # the last buffer before a register that still misses hold (see
 # mend_hold_clock).
 #
-# Inputs: 10_route.odb and its extraction 10_route.spef (extract.tcl).
+# Inputs: ECO_VT_INPUT.odb and its extraction ECO_VT_INPUT.spef: the
+# route stage's 10_route.odb and 10_route.spef (extract.tcl), or with
+# ECO=1 the ECO stage's 11_eco.odb and 11_eco.spef (eco_route.tcl).
 # Output: 11_vt.odb, and reports/eco_vt_swaps.txt with each swap.
-read_db $::env(BUILD_DIR)/10_route.odb
+read_db $::env(ECO_VT_INPUT).odb
 
 define_corners SS TT FF
 foreach corner {SS TT FF} {
@@ -29,7 +31,7 @@ foreach corner {SS TT FF} {
 }
 source $::env(SET_RC_TCL)
 foreach corner {SS TT FF} {
-  read_spef -corner $corner $::env(BUILD_DIR)/10_route.spef
+  read_spef -corner $corner $::env(ECO_VT_INPUT).spef
 }
 # the SDC after the SPEF, as in eco.tcl and as the sign-off reads it
 set ::flow_scan_free 1
@@ -44,6 +46,7 @@ set passes $::env(ECO_VT_PASSES)
 set clock_slew $::env(ECO_VT_CLOCK_SLEW_PS)
 set port_skew $::env(ECO_VT_PORT_SKEW_PS)
 set port_skew_margin $::env(ECO_VT_PORT_SKEW_MARGIN_PS)
+set clock_subtree $::env(ECO_VT_CLOCK_SUBTREE)
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set db [ord::get_db]
@@ -132,13 +135,14 @@ if {[interchangeable BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L]
 puts "eco_vt: the footprint comparison refuses BUFx2 for BUFx4 and NAND2xp5 for NOR2xp33, and takes BUFx2 in RVT for BUFx2 in LVT"
 
 # cells on the clock network are never swapped: a cell whose output
-# carries a clock, and the clock gates
+# carries a clock, and the clock gates, but for the last resorts below
+# (clock_leaf 1 takes a clock buffer, 2 a clock buffer or gate)
 proc swappable {inst {clock_leaf 0}} {
   set master [$inst getMaster]
   if {[$master isBlock] || [vt_of [$master getName]] eq ""} {
     return 0
   }
-  if {[string match ICG* [$master getName]]} {
+  if {[string match ICG* [$master getName]] && $clock_leaf != 2} {
     return 0
   }
   foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
@@ -192,7 +196,7 @@ proc slew_violators {limit} {
 # tries one swap and keeps it when it is allowed; the aim is a script
 # that returns the slack (or the negated slew) to be raised
 set swaps {}
-proc try_swap {inst to_vt aim reason {watched {}} {slew_cap ""}} {
+proc try_swap {inst to_vt aim reason {watched {}} {slew_cap ""} {hold_floor ""}} {
   if {$slew_cap eq ""} {
     set slew_cap [expr {$::slew_limit - $::slew_margin}]
   }
@@ -211,6 +215,13 @@ proc try_swap {inst to_vt aim reason {watched {}} {slew_cap ""}} {
   replace_cell [$inst getName] [lindex [get_lib_cells */$to] 0]
   set after_aim [uplevel #0 $aim]
   set ok [expr {$after_aim > $before_aim + 0.05}]
+  # a pin may end under the hold margin only if it was there before, or,
+  # with the hold floor "aim", if it stays above both zero and the aim's
+  # own new slack
+  set floor $::hold_margin
+  if {$hold_floor eq "aim"} {
+    set floor [expr {max(0.0, min($::hold_margin, $after_aim))}]
+  }
   if {$ok} {
     set after {}
     foreach other $checked {
@@ -223,7 +234,7 @@ proc try_swap {inst to_vt aim reason {watched {}} {slew_cap ""}} {
         set ok 0
         break
       }
-      if {$hold1 < $hold0 && $hold1 < $::hold_margin} {
+      if {$hold1 < $hold0 && $hold1 < $floor} {
         set ok 0
         break
       }
@@ -491,6 +502,122 @@ proc mend_hold_clock {} {
   return $mended
 }
 
+# hold, last resort after the leaf buffers: the clock cells (buffers and
+# clock gates) on the capture register's clock path that are not on the
+# launch register's, from the register up, one Vt faster, and those on
+# the launch register's path that are not on the capture register's,
+# one Vt slower. A cell is taken only while the registers below it
+# number at most ECO_VT_CLOCK_SUBTREE, and every one of them is held to
+# the same rule as the swapped cell, their clock pins' slew to
+# ECO_VT_CLOCK_SLEW_PS, but for the hold margin: a pin of theirs may
+# fall under it, though not under zero nor under the endpoint's new
+# slack, so that no swap leaves a pin worse than the one it mends (on
+# Q10's database the launch side's swap for lane 15 took the endpoint
+# from -0.1 to +1.7 ps and lane 14's pixel[4] from 5.1 to 2.6 ps). In run Q10 the operand registers of moment lane
+# 15 took their clock through the lane's operand gate (ICGx1 in LVT),
+# 68.6 ps at FF with its input wire, and missed hold by 4.7 ps after the
+# leaf buffer swaps; the gate and the buffer below it in SLVT gave 4.6 ps
+# back on the same database.
+proc clock_path_cells {register} {
+  set cells {}
+  set pin [lindex [get_pins -of_objects [get_cells [$register getName]] -filter "is_register_clock == 1"] 0]
+  for {set depth 0} {$pin ne "" && $depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      set pin [get_pins -quiet [get_full_name $cell]/CLK]
+    } elseif {[string match BUF* $master]} {
+      set pin [get_pins -quiet [get_full_name $cell]/A]
+    } else {
+      break
+    }
+    lappend cells [sta::sta_to_db_inst $cell]
+  }
+  return $cells
+}
+proc clock_subtree_registers {inst limit} {
+  set registers {}
+  set front [list $inst]
+  while {[llength $front]} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set other [$load getInst]
+          set master [[$other getMaster] getName]
+          if {[string match ICG* $master] || [string match BUF* $master]} {
+            lappend next $other
+          } else {
+            lappend registers $other
+          }
+          if {[llength $registers] > $limit} {
+            return {}
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $registers
+}
+proc mend_hold_clock_path {} {
+  set mended 0
+  foreach corner {FF TT SS} {
+    foreach end [endpoints_under min $corner 0] {
+      set capture [sta::sta_to_db_inst [get_cells -of_objects [get_pins $end]]]
+      set insts [worst_path_insts $end min $corner]
+      set launch [lindex $insts end]
+      set capture_cells [clock_path_cells $capture]
+      set launch_cells {}
+      if {$launch ne ""} {
+        set launch_cells [clock_path_cells $launch]
+      }
+      foreach cells [list $capture_cells $launch_cells] others [list $launch_cells $capture_cells] side {capture launch} {
+        foreach cell $cells {
+          if {[endpoint_slack $end min] >= $::hold_margin || $cell in $others} {
+            break
+          }
+          set registers [clock_subtree_registers $cell $::clock_subtree]
+          if {![llength $registers] || ![swappable $cell 2]} {
+            break
+          }
+          set vt [vt_of [[$cell getMaster] getName]]
+          set at [lsearch $::vt_order $vt]
+          if {$side eq "capture"} {
+            set choices [lreverse [lrange $::vt_order 0 [expr {$at - 1}]]]
+          } else {
+            set choices [lrange $::vt_order [expr {$at + 1}] end]
+          }
+          foreach choice $choices {
+            if {[endpoint_slack $end min] >= $::hold_margin} {
+              break
+            }
+            if {[try_swap $cell $choice [list endpoint_slack $end min] \
+                  "hold $corner $end ($side clock path)" $registers $::clock_slew aim]} {
+              incr mended
+            }
+          }
+        }
+      }
+    }
+  }
+  return $mended
+}
+
 # port registers: the registers on a path from an input or to an output.
 # The specification holds them within ECO_VT_PORT_SKEW_PS of their
 # clock's mean arrival at every corner (5% of the period); their arrival
@@ -622,6 +749,9 @@ set clock 0
 guarded "the clock buffer swaps" {
   set clock [mend_hold_clock]
   puts "eco_vt: $clock clock buffer swaps for hold"
+  set path [mend_hold_clock_path]
+  puts "eco_vt: $path clock path swaps for hold"
+  incr clock $path
   set port [mend_port_skew $port_clock_pins]
   puts "eco_vt: $port clock buffer swaps for port skew"
   incr clock $port
