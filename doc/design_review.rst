@@ -73,11 +73,9 @@ test or run that covers it. Bench runs are named by their ``+test=`` argument in
      - minor
      - At least 45 ps of advance at FF, or hold buffers on the SRAM inputs.
      - SRAM clock advance at FF after the clock tree, measured by the project's clock
-       check: 57.0 to 82.4 ps in run C14 of the run records, the tree of run Q10;
-       hold at sign-off on the routed layout (run Q3) misses by up to
-       26.6 ps at FF on 113 endpoints, listed in signoff/pending; all 113 are register
-       inputs (70 D and 43 SI pins, read from the FF timing table of Q3), none an SRAM
-       input
+       check: 57.0 to 82.4 ps in run C14 of the run records, the tree of run Q11;
+       hold at sign-off on the routed layout passes at SS, TT and FF in run Q11 (worst
+       +0.6 ps at FF, on a line store register's D pin), SRAM inputs included
    * - R10
      - The stage budget left out clock OCV and the late derate; the divider's adder and
        quotient width were unstated.

@@ -9,12 +9,13 @@ its ports is given in the Varde-DPC interface, and the ring protocol and the reg
 are described there in sections Control ring and Registers.
 
 Every figure below names the run that made it in the run records. The latest whole
-sign-off run is Q10, ``make signoff`` on commit f05f186 (flow of a2f08b7: placement P11,
-whose cloning counts a register's sinks through buffers and inverters, tree C14, global
-route R14, route D14 and the threshold-voltage ECO). The SRAM macros have typical-only
-timing views and an assumed power, so the timing, power and IR figures are estimates,
-and they are marked as such below. No hand-off view of Q10's layout is part of a
-release; release 1.0's views are those of route D11 (see Hand-off views).
+sign-off run is Q11, ``make signoff`` on commit c540ba2 (the layout of commit a2f08b7's
+flow: placement P11, whose cloning counts a register's sinks through buffers and
+inverters, tree C14, global route R14 and route D14, finished by c540ba2's
+threshold-voltage ECO). The SRAM macros have typical-only timing views and an assumed
+power, so the timing, power and IR figures are estimates, and they are marked as such
+below. No hand-off view of Q11's layout is part of a release; release 1.0's views are
+those of route D11 (see Hand-off views).
 
 Outline
 -------
@@ -25,15 +26,15 @@ Varde-DPC specification, section Floorplan. The origin is the lower-left corner 
 ==================================  ===========================  ======
 Item                                Value                        Run
 ==================================  ===========================  ======
-die                                 224.64 x 151.20 um           Q10
-die area                            33,966 um2 (33,965.6)        Q10
-core                                220.32 x 146.88 um           Q10
-core area                           32,361 um2 (32,360.6)        Q10
-core margin, every side             2.16 um                      Q10
-placed cells                        69,935                       Q10
-standard-cell area                  11,434 um2                   Q10
-macro area (LEF outlines)           8,778 um2                    Q10
-utilization, start and placed       56.2% and 59.9%              Q10
+die                                 224.64 x 151.20 um           Q11
+die area                            33,966 um2 (33,965.6)        Q11
+core                                220.32 x 146.88 um           Q11
+core area                           32,361 um2 (32,360.6)        Q11
+core margin, every side             2.16 um                      Q11
+placed cells                        69,935                       Q11
+standard-cell area                  11,434 um2                   Q11
+macro area (LEF outlines)           8,778 um2                    Q11
+utilization, start and placed       56.2% and 59.9%              Q11
 ==================================  ===========================  ======
 
 The macros are placed by ``flow/floorplan.py`` at fixed places. Their origins, as the
@@ -115,7 +116,7 @@ Clocks
 
 Each clock pin drives one tree, rooted at a BUFx12f buffer. The nine SRAM clock pins
 hang on the core_clk register tree. The tree figures below come from the project's clock
-check on the clock-tree database of C14, with placement parasitics, in Q10's make (the
+check on the clock-tree database of C14, with placement parasitics, in Q11's make (the
 release build's tree, K4's, had 87.6 ps of skew and 398.7 ps of mean insertion at SS).
 The routed layout's own clock arrivals are in the Liberty views and are not kept in the
 run records.
@@ -131,10 +132,10 @@ ring_clk    north  10,000 ps     10,000 ps     155.5 to 174.0,  86.5 to 97.1,   
 
 ``ring_clk`` is asynchronous to ``core_clk``. Both clocks take 30 ps of setup and 8 ps of
 hold uncertainty, with a 5% derate on cells and nets and 10% on the SRAM macros. Setup
-is met at SS (0.63 V, 100 C) and hold is checked at SS, TT and FF. In Q10, 6 of the
+is met at SS (0.63 V, 100 C) and hold is checked at SS, TT and FF. In Q11, 6 of the
 12,909 register clock pins read more than the 60 ps slew limit at TT, at most 89.5 ps
 (``u_moment_path.u_mask_fetch.g_lane[8].weight_bank[0]``), and stand in
-``signoff/pending``. The core_clk skew of 56.0 ps at SS (C14, the tree of Q10; 87.6 ps
+``signoff/pending``. The core_clk skew of 56.0 ps at SS (C14, the tree of Q11; 87.6 ps
 on the release build's tree, K4's) misses the specification's clock tree budget of
 22 ps (see Open items).
 
@@ -177,11 +178,11 @@ the port paths alone is kept in the run records. The figures are estimates.
 =================================  =============  =============  =============  ======
 Check                              SS             TT             FF             Run
 =================================  =============  =============  =============  ======
-setup                              +9.3 ps        +114.2 ps      +160.9 ps      Q9
-hold                               +11.3 ps       +9.7 ps        +2.7 ps        Q9
-pins over the 320 ps slew limit    0 (worst       0 (worst       0 (worst       Q9
-                                   319.5 ps)      300.8 ps)      317.8 ps)
-core_clk port skew                 42.5 ps        31.5 ps        27.1 ps        Q9
+setup                              +5.9 ps        +122.6 ps      +179.2 ps      Q11
+hold                               +14.1 ps       +9.8 ps        +0.6 ps        Q11
+pins over the 320 ps slew limit    6 (worst       2 (worst       3 (worst       Q11
+                                   324.0 ps)      321.2 ps)      325.3 ps)
+core_clk port skew                 34.3 ps        27.3 ps        24.6 ps        Q11
 =================================  =============  =============  =============  ======
 
 Resets
@@ -250,7 +251,7 @@ after a shift                              both resets, then both tables reloade
 ``scan_en`` changes only between shift and capture, which the tester must space by one
 100 MHz cycle. The flow buffers its tree into both domains against a 9 ns bound without
 a hold check on that spacing. Capture with ``scan_en`` low is timed by the ``func``
-mode. The scan shift simulation of all eight chains passed on the final netlist of Q9's build.
+mode. The scan shift simulation of all eight chains passed on the final netlist of Q11's build.
 Shifting, the tables and the test mode are described in the Varde-DPC interface, section
 Test mode.
 
@@ -266,15 +267,15 @@ Both figures are estimates.
 =====================================  ===================  ======
 Figure                                 Value                Run
 =====================================  ===================  ======
-power, workload at TT                  63.2 mW              Q9
-static IR drop, VDD                    1.79%                Q9
-static IR drop, VSS                    1.85%                Q9
-worst drop, VDD and VSS                12.5 and 12.9 mV     Q9
+power, workload at TT                  64.4 mW              Q11
+static IR drop, VDD                    1.90%                Q11
+static IR drop, VSS                    1.85%                Q11
+worst drop, VDD and VSS                13.3 and 13.0 mV     Q11
 =====================================  ===================  ======
 
 The specification allows 3% per rail, and the drops of the block and of the chip's grid
-add. The block uses 60% of the limit on VDD and 62% on VSS, so the chip's grid up to the
-M9 straps must stay within 1.21% of the supply on VDD and 1.15% on VSS.
+add. The block uses 63% of the limit on VDD and 62% on VSS, so the chip's grid up to the
+M9 straps must stay within 1.10% of the supply on VDD and 1.15% on VSS.
 
 Hand-off views
 --------------
@@ -282,10 +283,10 @@ Hand-off views
 ``make views`` writes the views from the finished database (``final.odb``) into the
 ``views`` folder of the build, ``build/varde_dpc/views`` by default, and builds the GDS
 first. The set of release 1.0 was made from D11's database, finished without the ECO stage,
-for Q6, with both modes' constraints and the clone list. The set in the release build's
-folder now is Q9's (the same as Q8's), made from the threshold-voltage ECO's database
-(``11_vt.odb``): its layout, abstract and parasitics hold the same wires, and its
-netlist, timing models and clone list hold the 69 swapped cells.
+for Q6, with both modes' constraints and the clone list. The latest set is Q11's, made
+by its ``make signoff`` from the threshold-voltage ECO's database (``11_vt.odb``) of
+route D14: its layout, abstract and parasitics hold D14's wires, and its netlist, timing
+models and clone list hold the 356 swapped cells. It is not a release.
 
 ====================  ================================  ======  ======  ====================================
 View                  File                              Corner  Mode    Rests on
@@ -330,30 +331,30 @@ registers over 32 sinks by the present count (run P11), which the list leaves ou
 flow's cloning from commit a2f08b7 gives 483 copies, each driving its inverted loads
 through an inverter of its own, and leaves no core_clk register but the reset
 synchronizer stages over 32 sinks after placement (``scripts/check_fanout.py``, P11);
-that layout is not yet routed, so no hand-off view holds it.
+Q11's views hold its list.
 
 Open items
 ----------
 
-The block is not signed off. The first five items stand in ``signoff/pending`` with
-these figures, and the last one is open in the flow. Route D14 ended with no router
-marker and Q10's LVS trace with no short, so the markers and shorts of the release
-build (175 and 25 in Q9) have left the list.
+The block is not signed off. The first four items stand in ``signoff/pending`` with
+these figures, and the last one is open in the flow. Q11 ended SIGNOFF OPEN, so no other
+check fails. Route D14 ended with no router marker and Q11's LVS trace with no short,
+so the markers and shorts of the release build (175 and 25 in Q9) have left the list,
+and Q11 meets hold at FF (+0.6 ps), which Q10 missed by 4.7 ps on 7 endpoints.
 
 ======================  ====================================  ====  ============================================
 Item                    Latest figure                         Run   Reason
 ======================  ====================================  ====  ============================================
-hold at FF              -4.7 ps on 7 of 27,066 endpoints      Q10   the operand registers of moment lane 15
-                                                                    take their clock through the lane's operand
-                                                                    gate, about 77 ps at FF after the branch
-                                                                    buffer (R14); the threshold-voltage ECO
-                                                                    mended 167 of 174 endpoints
-slew                    6 pins over 320 ps at SS, worst       Q10   scan enable pins of two split copies of the
-                        323.9 ps                                    line store's transfer gate, and one logic
-                                                                    pin
-clock pin slew at TT    6 of 12,909 pins over 60 ps, worst    Q10   registers of the mask fetch's lane 8 weight
-                        89.5 ps                                     bank
-rtl check               6,521 of 12,251 registers differ      Q10   taken as the check's own fault from the
+slew                    6 pins over 320 ps at SS, worst       Q11   scan enable pins of three split copies of
+                        324.0 ps                                    the line store's transfer gate, and three
+                                                                    logic pins on a register copy's net: long
+                                                                    nets with SLVT drivers, which no swap
+                                                                    mends (V3)
+clock pin slew at TT    6 of 12,909 pins over 60 ps, worst    Q11   two registers of the mask fetch's lane 8
+                        89.5 ps                                     weight bank hang 44 um from the rest of
+                                                                    their leaf net, and four line store
+                                                                    registers below theirs (V3)
+rtl check               6,521 of 12,251 registers differ      Q11   taken as the check's own fault from the
                                                                     cloning on, while equiv and the project's
                                                                     clone check pass
 core_clk skew at SS     56.0 ps and 384.6 ps of mean          C14   the split tree (K11) on P11's placement;
@@ -363,9 +364,12 @@ ECO route               its route on D9 took 46 and 43 min    E7    the router's
                         for two iterations and stopped with         die, and its pin access covers only the
                         DRT-1231 on an untouched pin; with          new and resized cells; held nets did not
                         the far nets held, 40 min and 9,700   E8    lighten the iterations; on D11 unchanged,
-                        markers for its first; on D11         E9    the router stopped with DRT-1231 as well
-                        unchanged, half an iteration in 36
-                        min, then DRT-1231
+                        markers for its first; on D11         E9    the router stopped with DRT-1231 as well;
+                        unchanged, half an iteration in 36          on D14 most markers lay on clock nets
+                        min, then DRT-1231; on D14, for 14    E10   that the ECO had not touched
+                        slew buffers and 3 clock leaves,
+                        2,747 and 1,993 markers after 22
+                        min each, then DRT-1231
 ======================  ====================================  ====  ============================================
 
 Not checked
@@ -374,7 +378,7 @@ Not checked
 ==========================================  ========================================================
 Item                                        Reason
 ==========================================  ========================================================
-DRC outside 74 of 368 windows (Q9)          the sign-off command draws the windows that it checks
+DRC outside 74 of 368 windows (Q11)         the sign-off command draws the windows that it checks
 SRAM layout, DRC and LVS inside the macros  the kit has no layout for the fakeram macros, which stay
                                             black boxes in the GDS
 SRAM timing at SS and FF                    the macros have typical-only views, derated by 10%, so

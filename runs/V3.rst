@@ -5,7 +5,7 @@ Q10's sign-off run left three misses on route D14 after the threshold-voltage EC
 hold at FF (-4.7 ps on 7 endpoints), slew (6 pins over 320 ps at SS) and the clock
 pin slew at TT (6 pins over 60 ps). V3 reads their causes on Q10's database
 (``11_vt.odb`` and ``10_route.spef``, one corner loaded at a time, in probe sessions
-outside the flow) and runs the threshold-voltage ECO of the next commit on D14's
+outside the flow, whose readings ``runs/V3_probe.tcl`` repeats) and runs the threshold-voltage ECO of the next commit on D14's
 ``10_route.odb``, in a build folder of its own, at one thread, beside the ECO route
 E10.
 

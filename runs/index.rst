@@ -266,6 +266,19 @@ D14    R14, up to 10 router iterations      detailed       n/a       n/a        
                                             route
 Q10    D14 after the threshold-voltage      whole          +5.9      0.0          +14.1/-4.7   n/a       0      11,434      `Q10`_
        ECO (342 swaps), commit f05f186      sign-off
+V3     D14, threshold-voltage ECO with      Vt swaps on    +5.9      0.0          +14.1/+0.6   n/a       n/a    n/a         `V3`_
+       clock path swaps (356 swaps)         extracted
+                                            wires
+E10    D14, ECO stage (14 slew buffers,     ECO route,     n/a       n/a          n/a          n/a       see    n/a         `E10`_
+       3 clock leaves parted)               stopped                                                 E10
+                                            (DRT-1231,
+                                            then for
+                                            time)
+Q11    D14 after the threshold-voltage      whole          +5.9      0.0          +14.1/+0.6   n/a       0      11,434      `Q11`_
+       ECO with clock path swaps (356       sign-off run,
+       swaps), commit c540ba2               OPEN (rtl,
+                                            clocks,
+                                            electrical)
 =====  ===================================  =============  ========  ===========  ===========  ========  =====  ==========  =======
 
 Records
@@ -338,6 +351,9 @@ Records
 * `D13`_: the route of R12
 * `P11`_: P11, C14 and R14, the register fanout counted through inverters
 * `Q10`_: D14 and Q10, the route and whole sign-off run of the cloning through inverters
+* `V3`_: the threshold-voltage ECO with the clock path swaps, on route D14
+* `E10`_: the ECO stage for slew and clock pin slew on route D14
+* `Q11`_: the whole sign-off run after the clock path swaps
 
 .. _S1: S1.rst
 .. _P2: P2.rst
@@ -409,3 +425,6 @@ Records
 .. _D13: D13.rst
 .. _P11: P11.rst
 .. _Q10: Q10.rst
+.. _V3: V3.rst
+.. _E10: E10.rst
+.. _Q11: Q11.rst
