@@ -366,10 +366,10 @@ ECO route               its route on D9 took 46 and 43 min    E7    the router's
                         the far nets held, 40 min and 9,700   E8    lighten the iterations; on D11 unchanged,
                         markers for its first; on D11         E9    the router stopped with DRT-1231 as well;
                         unchanged, half an iteration in 36          on D14 most markers lay on clock nets
-                        min, then DRT-1231; on D14, for 14    E10   that the ECO had not touched
-                        slew buffers and 3 clock leaves,
-                        2,747 and 1,993 markers after 22
-                        min each, then DRT-1231
+                        min, then DRT-1231; on D14, for 14    E10   that the ECO had not touched, and the
+                        slew buffers and 3 clock leaves,            router's checker finds 895 markers on
+                        2,747 and 1,993 markers after 22            D14's finished route, which the sign-off
+                        min each, then DRT-1231                     deck does not
 ======================  ====================================  ====  ============================================
 
 Not checked

@@ -50,7 +50,9 @@ if {$stripped > 0} {
 # (run E7): on route D14 with 28 nets touched (run E10), its first
 # iteration left 2,747 markers, 1,820 of the 1,993 after the second on
 # clock nets that the ECO had not touched, most against the supply rails
-# on M1 and M2
+# on M1 and M2. The router's checker alone finds 895 markers on D14's
+# finished route, which its last iteration did not report and the
+# sign-off deck does not find, so the router begins with them
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter $::env(ECO_ITERATIONS) -verbose 1} message]

@@ -58,6 +58,19 @@ mostly ones that the repair did not touch, such as the leaf nets of lane 5's ope
 gate, so the router lays again nets that had no marker after route D14, as E7 found on
 route D9: its iterations cover the whole die and take as long as the route stage's.
 
+The router's own checker on the routes
+--------------------------------------
+
+After the stop, the router's checker (``drt::check_drc``, 146 s at 14 threads, outside
+the flow, ``runs/E10_check.tcl``) read D14's ``10_route.odb``, whose route had ended with no marker, and
+``11_eco_placed.odb`` before the ECO route. Both gave the same markers: 895 and 894,
+579 of them end-of-line keep-out and 142 metal spacing, 412 on M2 and 361 on M3, 91 of
+them on a clock net and none against VDD or VSS. The sign-off deck finds no marker on
+the same wires (runs Q10 and Q11). So every ECO route on this block begins with about
+900 markers that the router did not see at the end of its own route and sets out to
+repair, and the 1,256 markers of clock nets against the supply nets after iteration 1
+came from its own new wires, not from the database that it read.
+
 What it leaves
 --------------
 
