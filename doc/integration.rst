@@ -223,13 +223,13 @@ Every flop is a scan flop (SDFH) on one of eight chains, stitched by location af
 global placement (``flow/scan.py``). No chain ends on a synchronizer's first stage.
 
 ======  ========  =================  ===============  ================
-Chain   Clock     Flops (P6)         Input            Output
+Chain   Clock     Flops (Q11)        Input            Output
 ======  ========  =================  ===============  ================
-0 to 6  core_clk  1,787 or 1,788     ``scan_in[k]``   ``scan_out[k]``
+0 to 6  core_clk  1,802 or 1,803     ``scan_in[k]``   ``scan_out[k]``
 7       ring_clk  291                ``scan_in[7]``   ``scan_out[7]``
 ======  ========  =================  ===============  ================
 
-The clock check of C13 counts 12,514 core_clk and 291 ring_clk registers. The ASAP7 scan
+The clock check of C14 counts 12,618 core_clk and 291 ring_clk registers. The ASAP7 scan
 flop has only its inverted output (QN), and every link of a chain runs from QN to the
 next flop's scan input. Each link therefore inverts, and a chain's output is the
 inverse of the bit shifted in when the chain has an odd number of flops. The scan shift
@@ -242,7 +242,7 @@ Item                                       Value
 mode                                       ``shift``, ``scan_en`` high
 shift clocks                               core_clk and ring_clk at 100 MHz (10 ns)
 input and output budgets                   3.0 ns against each chain's clock
-shifts for a full load                     1,788 (17.88 us, P6's chains)
+shifts for a full load                     1,803 (18.03 us, Q11's chains)
 SRAM chip enables                          low while ``scan_en`` is high
 clock gates                                pass the clock while ``scan_en`` is high
 after a shift                              both resets, then both tables reloaded

@@ -596,21 +596,21 @@ where the tree's delays are about 60% of those at SS.
 Scan
 ----
 
-Every flop is a scan flop, in seven core_clk chains of 1,787 or 1,788 flops and one
-ring_clk chain of 291 flops in the current placement. The chains are stitched by
-location after global placement, so that detailed placement sees their wires, and are
-ordered again after the clock tree, before global routing. The second order walks each
-tree depth first, so the flops of one leaf net follow each other and neighbouring
-leaves share the deepest branch the tree allows. A scan link whose capture clock
-arrives later than its launch clock loses that skew from its hold slack, counting the
-5% derate on both clock paths below their common pin. On the tree's estimate a link
-inside one leaf has about 47 ps of hold slack at SS and 18 ps at FF, so the walk
-takes the nearest next branch unless the link into it would have more than 30 ps of
-such skew at SS or 5 ps at FF; every ps beyond those limits costs it as much as 10 um of
-wire. That leaves 17 ps at SS and 13 ps at FF, which is about the change of the clock
-estimate from one global route to the next. No chain ends on a synchronizer's first
-stage, whose second stage follows it directly. ASAP7's scan flop has only an inverted
-output, so every link inverts.
+Every flop is a scan flop, in seven core_clk chains of 1,802 or 1,803 flops and one
+ring_clk chain of 291 flops in the current placement (P11, as counted by the scan shift
+simulation of run Q11). The chains are stitched by location after global placement, so
+that detailed placement sees their wires, and are ordered again after the clock tree,
+before global routing. The second order walks each tree depth first, so the flops of one
+leaf net follow each other and neighbouring leaves share the deepest branch the tree
+allows. A scan link whose capture clock arrives later than its launch clock loses that
+skew from its hold slack, counting the 5% derate on both clock paths below their common
+pin. On the tree's estimate a link inside one leaf has about 47 ps of hold slack at SS
+and 18 ps at FF, so the walk takes the nearest next branch unless the link into it would
+have more than 30 ps of such skew at SS or 5 ps at FF; every ps beyond those limits
+costs it as much as 10 um of wire. That leaves 17 ps at SS and 13 ps at FF, which is
+about the change of the clock estimate from one global route to the next. No chain ends
+on a synchronizer's first stage, whose second stage follows it directly. ASAP7's scan
+flop has only an inverted output, so every link inverts.
 
 Test cases
 ----------

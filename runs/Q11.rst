@@ -68,5 +68,21 @@ not run (see the README, section Checks). The four-state reset simulation and th
 shift of all eight chains through the final netlist pass. ``make signoff`` ended with
 status 2, for the open sign-off verdict and the clock check.
 
+The scan shift simulation in the same make, on ``final.odb`` (excerpt of its output):
+
+.. code-block:: text
+
+   PASS chain 0: 1803 flops on core_clk, 3606 bits, output inverted
+   PASS chain 1: 1803 flops on core_clk, 3606 bits, output inverted
+   PASS chain 2: 1802 flops on core_clk, 3606 bits, output true
+   PASS chain 3: 1803 flops on core_clk, 3606 bits, output inverted
+   PASS chain 4: 1802 flops on core_clk, 3606 bits, output true
+   PASS chain 5: 1803 flops on core_clk, 3606 bits, output inverted
+   PASS chain 6: 1802 flops on core_clk, 3606 bits, output true
+   PASS chain 7: 291 flops on ring_clk, 3606 bits, output inverted
+   PASS scan_shift: 8 chains
+
+The floorplan and scan target check on ``7_dplace.odb`` counts the same chain lengths.
+
 After the run only the reasons of the slew and clock pin slew rows in
 ``signoff/pending`` were given Q11's figures; no row was added or removed.
