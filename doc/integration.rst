@@ -386,8 +386,6 @@ SRAM timing at SS and FF                    the macros have typical-only views, 
 antennas                                    the ASAP7 technology LEF states no antenna rules
 ``scan_en`` transition timing               it is held constant in both sign-off modes, and only the
                                             flow bounds its tree, at 9 ns
-output polarity of each chain               printed by the scan shift simulation, not kept in the
-                                            run records
 scan test patterns                          the project makes no ATPG patterns, and the scan shift
                                             simulation checks only the chains
 clock skew on the routed layout             the project's clock check runs on the clock-tree
