@@ -388,6 +388,9 @@ antennas                                    the ASAP7 technology LEF states no a
                                             flow bounds its tree, at 9 ns
 scan test patterns                          the project makes no ATPG patterns, and the scan shift
                                             simulation checks only the chains
+late ring answers                           the bench runs ``core_clk`` without a pause and at
+                                            least as fast as ``ring_clk``, so every answer is in
+                                            time and the error bit of a late answer is not seen
 clock skew on the routed layout             the project's clock check runs on the clock-tree
                                             database
 clock arrivals of the routed layout         held in the Liberty views, not kept in the run records

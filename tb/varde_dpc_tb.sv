@@ -209,6 +209,7 @@ module varde_dpc_tb;
   int ring_in_tag = 0;
   int ring_tag_next = 1;
   logic [31:0] answer_word [int];
+  logic [3:0] answer_bytes_seen [int];
   logic [7:0] result_status [int];
   logic [31:0] result_data [int];
   bit expect_status_check [int];
@@ -793,6 +794,8 @@ module varde_dpc_tb;
         word = answer_word.exists(entry.tag) ? answer_word[entry.tag] : 32'h0;
         word[8 * (entry.index - 3) +: 8] = seen_ring_data;
         answer_word[entry.tag] = word;
+        if (!answer_bytes_seen.exists(entry.tag)) answer_bytes_seen[entry.tag] = 4'b0;
+        answer_bytes_seen[entry.tag][entry.index - 3] = 1'b1;
         if (!entry.is_read && seen_ring_data !== entry.data) begin
           fail($sformatf("ring write frame %0d byte %0d changed from %02h to %02h",
                          entry.tag, entry.index, entry.data, seen_ring_data));
@@ -2101,6 +2104,26 @@ module varde_dpc_tb;
     reg_expect_model(REG_CENTRE, "(write aborted after byte 6)");
     ring_frame(NODE_ADDRESS, 1'b0, REG_CENTRE, 32'h0, 0, 5);
     reg_expect_model(REG_CENTRE, "(after an aborted read)");
+
+    // reads cut short after 4 to 6 bytes: the data bytes that pass are replaced by 0 and
+    // no status byte is sent. Each follows a read answered with four nonzero bytes, so
+    // that neither the frame's own bytes nor the last answer can stand in for the zeros.
+    reg_write(REG_CENTRE, 32'h0A5C_0C3A);
+    for (int length = 4; length <= 6; length++) begin
+      reg_expect(REG_CENTRE, 32'h0A5C_0C3A, 32'hFFFF_FFFF, "(before a cut read)");
+      tag = new_tag(1'b0, 8'h00, 1'b0, 32'h0, 1'b1);
+      ring_frame(NODE_ADDRESS, 1'b0, REG_CENTRE, 32'hA5A5_A5A5, tag, length, 1'b0);
+      repeat (RING_DELAY + 4) @(negedge ring_clk);
+      if (result_status.exists(tag)) begin
+        fail($sformatf("read cut after %0d bytes: status byte %02h sent", length, result_status[tag]));
+      end
+      if (!answer_bytes_seen.exists(tag) || answer_bytes_seen[tag] != 4'((1 << (length - 3)) - 1)) begin
+        fail($sformatf("read cut after %0d bytes: data bytes seen %04b, expected %0d",
+                       length, answer_bytes_seen.exists(tag) ? answer_bytes_seen[tag] : 4'b0, length - 3));
+      end else if (answer_word[tag] !== 32'h0) begin
+        fail($sformatf("read cut after %0d bytes: data bytes %08h, not zero", length, answer_word[tag]));
+      end
+    end
 
     // ring reset released while another node's frame passes: no header taken from its data
     fork
